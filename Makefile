@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(WORK) SDC_FILE=$(abspath $(SDC))
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts route final picture sky130 compare signoff check-floorplan ci clean
+.PHONY: synth floorplan place cts route eco final picture sky130 compare signoff check-floorplan ci clean
 
 # Stage restarts
 # A stage reruns only when the hash of its inputs, and of its own section of the
@@ -61,7 +61,7 @@ floorplan: synth
 	  cp $(FLOW_RESULTS)/2_floorplan.odb $(RESULTS)/floorplan.odb)
 
 # Placement, scan chains and placement checks
-PLACEMENT_INPUTS := $(RESULTS)/floorplan.odb $(SDC) $(addprefix flow/ihp/, sdc_strict.tcl scan_stitch.tcl place_checks.tcl)
+PLACEMENT_INPUTS := $(RESULTS)/floorplan.odb $(SDC) $(addprefix flow/ihp/, sdc_strict.tcl scan_stitch.tcl sram_buffers.tcl place_checks.tcl)
 
 place: floorplan
 	$(call stage,placement,$(PLACEMENT_INPUTS),placed.odb, \
@@ -70,7 +70,7 @@ place: floorplan
 	  cp $(FLOW_RESULTS)/3_place.odb $(RESULTS)/placed.odb)
 
 # Clock tree with setup and hold repair against the built tree
-CLOCK_INPUTS := $(RESULTS)/placed.odb constraints/ihp/skc_flow.sdc flow/ihp/clock_tree.tcl
+CLOCK_INPUTS := $(RESULTS)/placed.odb constraints/ihp/skc_flow.sdc $(addprefix flow/ihp/, clock_plan.tcl clock_tree.tcl clock_balance.tcl)
 
 cts: place
 	$(call stage,clock,$(CLOCK_INPUTS),cts.odb, \
@@ -88,9 +88,20 @@ route: cts
 	  $(ORFS) do-route; \
 	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/routed.odb)
 
+# Hold ECO on the routed database
+ECO_INPUTS := $(RESULTS)/routed.odb constraints/ihp/skc_flow.sdc flow/ihp/eco.tcl
+
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),eco.odb, \
+	  cp $(RESULTS)/routed.odb $(FLOW_RESULTS)/5_route.odb; \
+	  cp constraints/ihp/skc_flow.sdc $(FLOW_RESULTS)/eco.sdc; \
+	  $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
+	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/eco.odb)
+
 # Final database, reports and GDS
-final: route
-	$(call stage,final,$(RESULTS)/routed.odb,final.gds, \
+final: eco
+	$(call stage,final,$(RESULTS)/eco.odb,final.gds, \
+	  cp $(RESULTS)/eco.odb $(FLOW_RESULTS)/5_route.odb; \
 	  $(ORFS) do-finish do-gds; \
 	  cp $(FLOW_RESULTS)/6_final.odb $(RESULTS)/final.odb; \
 	  cp $(FLOW_RESULTS)/6_final.v $(RESULTS)/final.v; \
@@ -122,7 +133,7 @@ check-floorplan: place
 
 # Continuous integration
 ci:
-	signoff run signoff/skc.toml --only lock,design,bench,mutants --out build/ci/signoff-function
+	signoff run signoff/skc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
 	$(MAKE) place
 	signoff run signoff/skc.toml --early $(RESULTS)/placed.odb --out build/ci/signoff-early
 	$(MAKE) check-floorplan

@@ -627,6 +627,37 @@ The insertion delay is checked at the floorplan stage against 2.7 ns, which is
 the 3.0 ns limit less 0.3 ns of margin, and measured after the tree by the
 clock report script at the slow corner. Skew must stay within 0.6 ns.
 
+As built
+^^^^^^^^
+
+The flow builds the core tree in three steps, each a script of its own.
+
+1. Plan (``flow/ihp/clock_plan.tcl``, before the tree). The die is cut into
+   four columns by two rows of tap regions. Each clock gate on the core clock
+   is cloned so that every region holding sinks of that gate has gates of its
+   own, one for each part of at most 64 sinks; a gate sits at the centre of
+   its sinks. An ``sg13g2_buf_16`` beside the clock mux feeds two spines, one
+   on the centre line of each row of regions: up the west side, then east, a
+   buffer at most every 700 um, placed by the script. Each region has two tap
+   buffers on its spine: one drives the region's clock gates directly, the
+   other the region's registers and SRAM clock pins. ``scan_clk`` reaches the
+   core mux straight from its pin and the register-port mux in the northeast
+   through a buffer run of its own.
+2. Tree (the tool's builder), below each register tap and below each clock
+   gate, without delay buffers of its own. The trunk, the gate taps and the
+   ``scan_clk`` run are passed to it as nets to skip.
+3. Balance (``flow/ihp/clock_balance.tcl``). Below each gate tap, a gate whose
+   latest sink is early gets ``sg13g2_buf_4`` stages ahead of its clock pin;
+   then every tap gets stages ahead of it until its latest sink is level with
+   the latest tap's; then, for shift mode, the register-port tree gets stages
+   ahead of its mux's ``scan_clk`` input until its registers are level with the
+   core tree's. Arrivals are the late slow-corner arrivals with placement
+   parasitics.
+
+The SRAM clock pins hang on the register tap of their region, so they are
+balanced with the registers around them. The trunk is placed by hand but
+routed by the router on Metal2 to Metal5 like any signal net: no non-default
+rule or layer range is set on it (a departure from the plan above).
 
 Memories and budgets
 ====================

@@ -66,11 +66,21 @@ export POST_DETAIL_PLACE_TCL = $(here)/place_checks.tcl
 # ORFS unsets SDC_FILE before the tree step, so the hook reads the SDC again
 # through a name of our own.
 export SKC_SDC = $(root)/constraints/ihp/skc_flow.sdc
+# Trunk, tap regions and gate clones (clock_plan.tcl), then balancing
+# (clock_balance.tcl) and repair (clock_tree.tcl). The builder adds no delay
+# buffers of its own: the taps and gates are levelled by clock_balance.tcl.
+export PRE_CTS_TCL = $(here)/clock_plan.tcl
+export SKC_TAP_COLUMNS = 4
+export SKC_TAP_ROWS = 2
+export SKC_TRUNK_SPAN = 700
+export SKC_GATE_SINKS = 64
+export SKC_GATE_TAPS_DIRECT = 1
+export SKC_DELAY_STAGE_NS = 0.125
+# ORFS takes CTS_ARGS in place of its own arguments. Liberty's fanout limit
+# of 8 binds the tree's leaves too, hence clusters of 8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 -no_insertion_delay
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(here)/clock_tree.tcl
-# Liberty's fanout limit of 8 binds the tree's leaves too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1

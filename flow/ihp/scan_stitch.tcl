@@ -182,3 +182,58 @@ foreach chain $chains {
   puts "Scan chain $index: [llength $flops] flops, [dict get $tree [lindex $flops 0]] tree"
   incr index
 }
+
+# Port buffers
+# The flow buffers the ports before the chains exist, so a scan port that the
+# RTL left idle reaches the chain here with nothing between. Each such port
+# gets a sg13g2_buf_2 beside its pin.
+proc pin_location {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc add_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  set net [$bterm getNet]
+  set new_net [odb::dbNet_create $block "${name}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+  }
+  # Core side of the pin, legalized by detailed placement
+  lassign [pin_location $bterm] x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pins [lmap iterm [$net getITerms] { if {[$bterm getIoType] eq "INPUT" && [$iterm isOutputSignal]} continue; set iterm }]
+  if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  add_port_buffer $bterm
+  incr buffered
+}
+puts "Scan ports: $buffered buffers added"
+
+# SRAM read buffers go in at the same point.
+source [file join [file dirname [info script]] sram_buffers.tcl]
