@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(WORK) SDC_FILE=$(abspath $(SDC))
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 
-.PHONY: synth floorplan place cts route eco final picture sky130 compare signoff check-floorplan ci clean
+.PHONY: synth floorplan place cts route final picture sky130 compare signoff check-floorplan ci clean
 
 # Stage restarts
 # A stage reruns only when the hash of its inputs, and of its own section of the
@@ -25,6 +25,9 @@ section = awk -v stage=$(1) '/^\# stage: /{ keep = ($$3 == stage || $$3 == "desi
 
 define stage
 	@mkdir -p $(RESULTS) $(FLOW_RESULTS)
+	@for input in $(2); do \
+	  [ -f "$$input" ] || { echo "$(1): input $$input is missing"; exit 1; }; \
+	done
 	@hash=$$({ cat $(2); $(call section,$(1)); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(RESULTS)/$(3) ] && [ "$$hash" = "$$(cat $(RESULTS)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(RESULTS)/$(3) kept"; \
@@ -88,20 +91,9 @@ route: cts
 	  $(ORFS) do-route; \
 	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/routed.odb)
 
-# Hold ECO on the routed database
-ECO_INPUTS := $(RESULTS)/routed.odb constraints/ihp/skc_flow.sdc flow/ihp/eco.tcl
-
-eco: route
-	$(call stage,eco,$(ECO_INPUTS),eco.odb, \
-	  cp $(RESULTS)/routed.odb $(FLOW_RESULTS)/5_route.odb; \
-	  cp constraints/ihp/skc_flow.sdc $(FLOW_RESULTS)/eco.sdc; \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
-	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/eco.odb)
-
 # Final database, reports and GDS
-final: eco
-	$(call stage,final,$(RESULTS)/eco.odb,final.gds, \
-	  cp $(RESULTS)/eco.odb $(FLOW_RESULTS)/5_route.odb; \
+final: route
+	$(call stage,final,$(RESULTS)/routed.odb,final.gds, \
 	  $(ORFS) do-finish do-gds; \
 	  cp $(FLOW_RESULTS)/6_final.odb $(RESULTS)/final.odb; \
 	  cp $(FLOW_RESULTS)/6_final.v $(RESULTS)/final.v; \
@@ -120,10 +112,13 @@ sky130:
 compare: sky130 final
 	scripts/compare_sky130.sh --selftest $(RESULTS)/final.v
 
-# Whole sign-off: the command, then the project's own checks
+# Whole sign-off: the command, which records its figures in runs/signoff.csv,
+# then the project's own checks
+SIGNOFF_CORES ?= 8
+
 signoff: final sky130
 	status=0; \
-	signoff run signoff/skc.toml || status=1; \
+	signoff run signoff/skc.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	scripts/own_checks.sh --selftest $(RESULTS)/final.odb || status=1; \
 	scripts/compare_sky130.sh --selftest --all-tests $(RESULTS)/final.v || status=1; \
 	exit $$status

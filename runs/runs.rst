@@ -207,6 +207,81 @@ the core's read-data multiplexer, which lies across the die from the front
 end. It was not seen in r1, and its cause (placement of the read multiplexer
 or a bound that the flow SDC does not repair) is not yet found.
 
+c3 trials: the hand-placed trunk, step by step
+-----------------------------------------------
+
+Each trial took the placed database p2 through the tree step only (4
+threads), with the clock scripts of 184b831 at the stage they had reached;
+the figures are late slow-corner arrivals with placement parasitics, as
+printed by ``flow/ihp/clock_balance.tcl`` or the clock report script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 20 20
+
+   * - Trial
+     - What changed
+     - Latest sink
+     - Spread
+   * - e2
+     - Trunk with a buffer at each tap, gates cloned per region (4 x 2), one
+       tap a region, builder with its own delay buffers (304 of them)
+     - 4.183 ns
+     - 0.411 ns
+   * - e4
+     - Builder without delay buffers, two taps a region (gates, registers),
+       700 um trunk spans; own tap balancing, which overshot (a stage is
+       0.128 ns, not the 0.08 ns assumed, and each pass raised the target)
+     - 2.814 ns before balancing
+     -
+   * - e5
+     - Balancing to a fixed target, corrected twice
+     - 2.877 ns
+     - 0.497 ns
+   * - e6
+     - 8 x 2 regions instead of 4 x 2
+     - 3.030 ns before balancing
+     -
+   * - e7
+     - Gates levelled below their taps before the taps
+     - 2.942 ns
+     - 0.327 ns
+   * - e8
+     - Gates cut into parts of at most 64 sinks
+     - 2.869 ns
+     - 0.255 ns
+   * - e10
+     - Parts of at most 32 sinks
+     - 2.996 ns
+     - 0.254 ns
+   * - e9
+     - Parts of 64; gate taps drive the gates straight; ``scan_clk`` gets its
+       own buffer run to the register-port mux (it had been balanced 1.3 ns
+       late against the register-port mux input by the builder)
+     - 2.755 ns
+     - 0.270 ns
+
+e9 is what the committed flow does. Cutting the die finer (e6) or the gates
+finer (e10) lengthened the trunk or the gate taps' trees more than it
+shortened the trees below the gates.
+
+Post-route hold ECO: tried on r2's routed database, not taken
+-------------------------------------------------------------
+
+A scripted ECO stage was written for the last hold misses: extract the
+routed database, repair hold with delay cells only, legalize the new cells
+with every old cell locked, strip the wires of the nets whose pins changed,
+route them again incrementally and fill. Tried on r2's routed database (4
+threads), the repair stopped short (RSZ-0064, 258 endpoints on a tree that
+was still the stock one), and the detailed router then stopped on reading
+back wires: first those that incremental global routing left on the changed
+nets, then its own first run's jogs at off-grid macro and port pins
+(DRT-1010). With those nets' wires removed too (2,707 nets), it read the
+database but began with 315,634 violations, and the trial was stopped. The
+stage was taken out of the flow; the route stage's own repair at global
+route (setup, hold and electrical, with global-route parasitics) is the last
+repair, and whatever it leaves is listed in ``signoff/pending``.
+
 What was not run
 ----------------
 
@@ -214,5 +289,7 @@ No run has yet built the hand-placed trunk. The sky130 comparison ran against
 r2's final netlist: both benches passed and all 25,088 workload beats were
 equal, cycle for cycle (``runs/r2_compare_sky130.txt``). The decks ran on r1 only: LVS
 passed, and six of the seven DRC decks finished clean while the seventh was
-still running when the records were written (``runs/r1_signoff.txt``). The
+still running when the records were written (``runs/r1_signoff.txt``). That
+seventh deck, extra4, finished afterwards, in 3,970 s, with 0 errors (read
+from its log; the run's verdict had already been taken without it). The
 testbench, gate-level simulation and mutants were not rerun on r2.
