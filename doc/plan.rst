@@ -639,13 +639,17 @@ The flow builds the core tree in three steps, each a script of its own.
    its sinks. An ``sg13g2_buf_16`` beside the clock mux feeds two spines, one
    on the centre line of each row of regions: up the west side, then east, a
    buffer at most every 700 um, placed by the script. Each region has two tap
-   buffers on its spine: one drives the region's clock gates directly, the
+   buffers on its spine: one drives the region's clock gates, the
    other the region's registers and SRAM clock pins. ``scan_clk`` reaches the
    core mux straight from its pin and the register-port mux in the northeast
    through a buffer run of its own.
 2. Tree (the tool's builder), below each register tap and below each clock
-   gate, without delay buffers of its own. The trunk, the gate taps and the
-   ``scan_clk`` run are passed to it as nets to skip.
+   gate, and from each gate tap to its gates, without delay buffers of its
+   own. The trunk and the ``scan_clk`` run are passed to it as nets to skip.
+   (Driving the gates straight from their tap, as run r3 did, saved about
+   0.1 ns but gave the tap buffers up to 23 loads against the library's
+   fanout limit of 8.) Before the tree, the clones' enable nets are repaired
+   with 20% margin on slew and capacitance.
 3. Balance (``flow/ihp/clock_balance.tcl``). Below each gate tap, a gate whose
    latest sink is early gets ``sg13g2_buf_4`` stages ahead of its clock pin;
    then every tap gets stages ahead of it until its latest sink is level with

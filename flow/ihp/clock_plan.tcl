@@ -2,11 +2,14 @@
 #
 # The die is cut into tap regions, SKC_TAP_COLUMNS by SKC_TAP_ROWS. Each clock
 # gate on the core clock is cloned so that every region with sinks of that
-# gate has a gate of its own, and a hand-placed trunk of sg13g2_buf_16 carries
-# the clock from the clock mux to one tap buffer in the middle of each region.
-# Every sink of the core clock (registers, SRAM clock pins and the gates) moves
-# to the tap buffer of its region, and the tree builder works below the taps
-# only: the trunk nets are set as nets for it to skip.
+# gate has gates of its own, one for each part of at most SKC_GATE_SINKS
+# sinks. A hand-placed trunk of sg13g2_buf_16, a buffer at most every
+# SKC_TRUNK_SPAN um, carries the clock from the clock mux to two tap buffers
+# in the middle of each region: one for the region's clock gates, one for its
+# registers and SRAM clock pins. The tree builder works below the taps only:
+# the trunk nets (and, with SKC_GATE_TAPS_DIRECT, the gate tap nets) are set
+# as nets for it to skip. scan_clk gets its own buffer run to the
+# register-port clock mux. The clones' enable nets are repaired at the end.
 
 # The flow sources this file inside a procedure.
 global block dbu gate_sinks die die_width die_height columns rows trunk_master trunk_span macro_halo macro_boxes trunk_nets trunk_count tap_nets gate_nets
@@ -325,3 +328,8 @@ lappend trunk_nets $scan_net
 
 set_cts_config -skip_nets [lmap net $trunk_nets {$net getName}]
 puts "Clock plan: the tree builder skips [llength $trunk_nets] trunk nets"
+
+# The clones spread each gate's enable over its regions: buffer those nets
+# now, with the margins that the route stage's repair uses.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

@@ -70,11 +70,15 @@ export SKC_SDC = $(root)/constraints/ihp/skc_flow.sdc
 # (clock_balance.tcl) and repair (clock_tree.tcl). The builder adds no delay
 # buffers of its own: the taps and gates are levelled by clock_balance.tcl.
 export PRE_CTS_TCL = $(here)/clock_plan.tcl
+# Electrical repair keeps 20% from the slew and capacitance limits, since
+# routed nets come out longer than their estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKC_TAP_COLUMNS = 4
 export SKC_TAP_ROWS = 2
 export SKC_TRUNK_SPAN = 700
 export SKC_GATE_SINKS = 64
-export SKC_GATE_TAPS_DIRECT = 1
+export SKC_GATE_TAPS_DIRECT = 0
 export SKC_DELAY_STAGE_NS = 0.125
 # ORFS takes CTS_ARGS in place of its own arguments. Liberty's fanout limit
 # of 8 binds the tree's leaves too, hence clusters of 8.
@@ -82,7 +86,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(here)/clock_tree.tcl
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
 
 # stage: route
