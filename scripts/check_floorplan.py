@@ -351,6 +351,19 @@ def through_buffers(net):
     return found
 
 
+def reaches(net, bterm):
+    """Whether a net reaches a port, directly or through buffers and delay cells."""
+    if net is None:
+        return False
+    if bterm in net.getBTerms():
+        return True
+    return any(
+        reaches(iterm.getInst().findITerm("X").getNet(), bterm)
+        for iterm in loads_of(net)
+        if re.match(r"sg13g2_(buf|dlygate)", iterm.getInst().getMaster().getName())
+    )
+
+
 def clock_tree(net):
     while net is not None:
         for bterm in net.getBTerms():
@@ -416,14 +429,7 @@ def check_scan(design):
                 break
             chain.append(inst.getName())
             net = inst.findITerm("Q").getNet()
-        reaches_port = net is not None and (
-            scan_out in net.getBTerms()
-            or any(
-                scan_out in (iterm.getInst().findITerm("X").getNet().getBTerms())
-                for iterm in loads_of(net)
-                if re.match(r"sg13g2_(buf|dlygate)", iterm.getInst().getMaster().getName())
-            )
-        )
+        reaches_port = reaches(net, scan_out)
         if not chain or not reaches_port:
             failures.append(f"chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
             continue
@@ -463,7 +469,7 @@ def report(results):
 
 
 def selftest(path, settings):
-    """Show the macro and layer checks failing once, on a moved macro and a wrong top layer."""
+    """Show the macro, layer and scan checks failing once: a moved macro, a wrong top layer, a cut chain."""
     passed = 0
 
     database = odb.dbDatabase.create()
@@ -483,6 +489,20 @@ def selftest(path, settings):
     odb.read_db(database, str(path))
     failures = run_checks(database.getChip().getBlock(), dict(settings, MAX_ROUTING_LAYER="TopMetal1"))["routing layers"]
     print("selftest: settings with MAX_ROUTING_LAYER = TopMetal1")
+    for failure in failures:
+        print(f"      {failure}")
+    passed += not failures
+
+    # The port buffer of scan_out[0] taken out, so the chain ends short of it
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    block = database.getChip().getBlock()
+    port = block.findBTerm("scan_out[0]")
+    driver = next((iterm for iterm in port.getNet().getITerms() if iterm.isOutputSignal()), None)
+    if driver is not None:
+        driver.disconnect()
+    failures = run_checks(block, settings)["scan"]
+    print("selftest: scan_out[0] cut from its driver")
     for failure in failures:
         print(f"      {failure}")
     passed += not failures
