@@ -84,12 +84,56 @@ with 8 threads throughout.
      - 0 (router)
      - 727,598
 
+   * - p3
+     - Placement with scan port buffers and SRAM read buffers
+     - 0.000
+     - 0.000
+     - (ideal clocks)
+     -
+     -
+     - 647,362 (48,536 cells)
+   * - c3
+     - Hand-placed trunk, cloned gates, own balancing (``make cts`` on p3)
+     - +0.08 (minimum period 8.43)
+     - 0.000
+     - 0.000 (163 hold buffers)
+     -
+     -
+     -
+   * - r3
+     - ``make final`` on c3, whole sign-off run
+     - -1.293
+     - -10.4 (13 endpoints)
+     - -0.064 (fast)
+     - 0
+     - 0 (router)
+     - 710,902 (50,558 cells)
+   * - c4
+     - Gates fed through a built tree, enables repaired first, hold margin 0.1 ns (``make cts`` on p3)
+     - +0.07 (minimum period 8.44)
+     - 0.000
+     - 0.000 (280 hold buffers)
+     -
+     -
+     -
+   * - r4
+     - ``make final`` on c4, whole sign-off run
+     - -0.371
+     - -2.12 (9 endpoints)
+     - -0.108 (fast)
+     - 0
+     - 0 (router)
+     - 715,146 (50,760 cells)
 What each run was built from: s1 is the RTL of ca2a857 with the reach set to
 12 by the flow; s2, p1, c1, c2 and r1 use the RTL of ca2a857 and the flow
 scripts that were committed later in 7d643e4, with the outline sized from the
 R = 12 area, a setting that was never committed; p2 and r2 are ``make final``
-on 7d643e4. The layout picture, ``skc_layout.png``, is r2 (Metal3 to
-TopMetal1), drawn by ``scripts/layout_picture.py``.
+on 7d643e4; p3, c3 and r3 are ``make final`` on 184b831 (the flow files
+of 021b455 build the same stages), and r3's sign-off is ``make signoff`` on
+021b455; c4 and r4 are ``make final`` on 575b1dd, started from p3 in a build
+folder of their own while r3's sign-off ran. The layout picture,
+``skc_layout.png``, is r4 (Metal3 to TopMetal1), drawn by
+``scripts/layout_picture.py``.
 
 Records
 =======
@@ -265,6 +309,72 @@ e9 is what the committed flow does. Cutting the die finer (e6) or the gates
 finer (e10) lengthened the trunk or the gate taps' trees more than it
 shortened the trees below the gates.
 
+p3, c3 and r3: the hand-placed trunk, routed
+--------------------------------------------
+
+p3 is placement with the eight chains, sixteen scan port buffers and 384
+SRAM read buffers (one at each SRAM data output). c3 built the tree as in
+trial e9. Routed, the clock report gave:
+
+.. code-block:: text
+
+   insertion max 2.622 ns at u_datapath/u_window/beats[8][22]$_DFF_P_/CLK
+   insertion min 2.067 ns at u_regs/key_shift[102]$_DFF_PN0_/CLK
+   arrival spread 0.555 ns, report_clock_skew 1.488 ns
+   CLOCK PASS
+
+Both clock targets were met, the register-port crossing miss of r2 was gone
+(it came from hold delay cells that the stock tree's skew had put on the
+read multiplexer), and the whole sign-off run (``runs/r3_signoff.txt``)
+passed everything but slack and electrical, plus rows of
+``signoff/pending`` under which nothing failed any more: the DRC decks were
+clean (80 minutes), LVS, gate-level simulation, mutants, equivalence,
+crossings and IR drop passed. The misses were new and came from the plan
+itself: the gate taps drove up to 23 gates against the fanout limit of 8, the
+cloned gates' shared enables reached 3.2 ns of slew, which cost -1.29 ns on
+a gate enable, and three SRAM address pins missed hold by up to 0.064 ns at
+the fast corner.
+
+c4 and r4: gates on a built tree
+--------------------------------
+
+c4 changes three settings against c3: the gate taps get a tree of their own
+(8 sinks a leaf), the clones' enables are repaired before the tree, and repair
+keeps 20% from the slew and capacitance limits with a hold margin of 0.1 ns.
+At the tree, the balanced sinks spread from 2.610 to 2.874 ns (0.264 ns);
+280 hold cells went in and setup was met (minimum period 8.44 ns). Routed:
+
+.. code-block:: text
+
+   insertion max 2.791 ns at u_row_store/dout_q[3][26]$_DFF_P_/CLK
+   insertion min 2.271 ns at u_regs/key_scale[127]$_DFF_PN0_/CLK
+   arrival spread 0.520 ns, report_clock_skew 1.383 ns
+   CLOCK PASS
+   setup/func/slow_1p08V_125C: -0.37115 ns, kernel[0].u_bank/rdata[20] to spectral[0].u_mac/product[1][26]; 9 of 8517 endpoints miss
+   hold/func/fast_1p32V_m40C: -0.10774 ns, access_wdata[42] to kernel[3].u_bank/u_sram/A_DIN[42]; 3 of 7969 endpoints miss
+
+The gate enables and the fanout of the gate taps are clean. What is left is
+in ``signoff/pending``: a kernel bank read register that drives 334 fF to the
+multipliers across the channel (setup and capacitance), one SRAM data pin's
+hold at the fast corner, the address slew behind the hold cells, the tree
+builder's first buffer below five gates at a fanout of 16, and 8 ps of reset
+removal in shift mode. The routed spread (0.52 ns) sits well above the
+0.26 ns balanced at the tree, because the balance is taken on placement
+parasitics; it is within the 0.6 ns limit with 80 ps to spare.
+
+The whole sign-off run on r4 (``runs/r4_signoff.txt``, 88 minutes at 6
+cores) passed 25 groups, among them the bench, gate-level simulation,
+coverage (99.5% of lines, 98.7% of branches), mutants (86.7%, control 100%),
+equivalence, LVS and the DRC decks (0 markers; density not checked), with
+IR drop 0.11% and 34.9 mW on the workload at the typical corner. It failed
+slack and electrical on the misses above, and drc and clocks only on rows
+of the pending list of 575b1dd under which nothing failed any more; that
+list was then rewritten, and a run of electrical, slack and clocks alone
+with the new list gave OPEN (``runs/r4_signoff.txt``, last lines). The own
+checks passed (``runs/r4_own_checks.txt``, utilization 60.77% routed) and
+the sky130 netlist's 25,088 workload beats equalled r4's final netlist's
+(``runs/r4_compare_sky130.txt``).
+
 Post-route hold ECO: tried on r2's routed database, not taken
 -------------------------------------------------------------
 
@@ -285,11 +395,17 @@ repair, and whatever it leaves is listed in ``signoff/pending``.
 What was not run
 ----------------
 
-No run has yet built the hand-placed trunk. The sky130 comparison ran against
-r2's final netlist: both benches passed and all 25,088 workload beats were
-equal, cycle for cycle (``runs/r2_compare_sky130.txt``). The decks ran on r1 only: LVS
-passed, and six of the seven DRC decks finished clean while the seventh was
-still running when the records were written (``runs/r1_signoff.txt``). That
-seventh deck, extra4, finished afterwards, in 3,970 s, with 0 errors (read
-from its log; the run's verdict had already been taken without it). The
-testbench, gate-level simulation and mutants were not rerun on r2.
+r3's whole sign-off ran through ``make signoff`` (80 minutes at 8 cores),
+followed by the own checks (all PASS, clock 2.622 and 0.555 ns,
+utilization 60.59% routed) and the sky130 comparison against r3's final
+netlist (COMPARE PASS, 25,088 of 25,088 beats identical, every bench run
+passing on the sky130 netlist). The figures r3 wrote to ``runs/signoff.csv``
+were replaced by r4's. r4's sign-off is the command run by hand on r4's
+build folder (``-D results=...``, 6 cores, ``--record``), since ``make
+signoff`` was busy with r3 at the time; its own checks and comparison ran
+on ``build/skc`` once r4's results were copied there, where ``make final``
+then found every stage's inputs unchanged. Earlier: the decks ran on r1 and
+r3; r2's sign-off left out the bench, gate-level simulation, mutants and the
+decks. r1's seventh deck, extra4, still running when r1 was recorded,
+finished afterwards in 3,970 s with 0 errors (read from its log; the run's
+verdict had been taken without it).
