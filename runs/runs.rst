@@ -5,7 +5,7 @@ Runs
 Every figure below comes from the run named in its row, at the slow corner
 (1.08 V, 125 C) unless the row says otherwise. Setup and hold are in ns, area
 is standard-cell area in um2 without the macros (761,719 um2). The flow ran
-with 8 threads throughout.
+with 8 threads throughout, except the c3 trials (4 threads, tree step only).
 
 .. list-table::
    :header-rows: 1

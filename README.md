@@ -28,7 +28,7 @@ limits. Every miss is listed in `signoff/pending`.
 | Throughput, cycles a band row | at most 520 | 512 | bench, `+test=workload`, r4 sign-off | 575b1dd |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench, `+test=workload`, r4 sign-off | 575b1dd |
 | Placed standard cells | about 31,000 (ceiling 62,000) | 48,536 at R = 8 (50,760 routed) | p3, r4 | 184b831, 575b1dd |
-| Starting utilization | 53% | 53.0% by netlist, 56.6% with scan flops, 60.8% routed | p3, r4, `scripts/utilization.tcl` | 575b1dd |
+| Starting utilization | 53% | 53.0% by netlist, 56.6% with scan flops, 60.8% routed | p3, r4, `scripts/utilization.tcl` | 184b831, 575b1dd |
 | Global route overflow | none | 0 | r4 | 575b1dd |
 | Detailed route violations, DRC, LVS | none | 0 (router); DRC decks 0 markers; LVS clean | r4 sign-off | 575b1dd |
 | Static IR drop | at most 3% per rail | 0.11% (1.32 mV, VDD) | r4 sign-off | 575b1dd |
@@ -84,6 +84,9 @@ Open, each in `signoff/pending` with its figure:
 - Reset removal in shift mode on `reg_rst_n` (-0.008 ns).
 - The trunk is placed by hand but not held to Metal5 with a non-default rule,
   as the plan asked; the router takes it on Metal2 to Metal5.
+- Large clock gates are cloned per region and also cut into parts of at
+  most 64 sinks, so a region may hold more than one copy of a gate, where
+  the plan asked for one datapath gate per tap region.
 - No post-route ECO stage: the one written for hold could not be routed
   again by the detailed router (`runs/runs.rst`).
 
