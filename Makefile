@@ -48,8 +48,8 @@ synth:
 	  cp $(WORK)/reports/ihp-sg13g2/skc/base/synth_stat.txt $(RESULTS)/synth_stat.txt)
 
 # Floorplan, scan flops, power grid and clock trunk estimate
-FLOORPLAN_INPUTS := $(RESULTS)/synth.v $(SDC) $(addprefix flow/ihp/, \
-	sdc_strict.tcl tracks.tcl placement.tcl scan_replace.tcl floorplan.tcl pdn.tcl clock_trunk.tcl)
+FLOORPLAN_INPUTS := $(RESULTS)/synth.v $(SDC) constraints/ihp/skc_pin_order.csv $(addprefix flow/ihp/, \
+	sdc_strict.tcl parasitics.tcl tracks.tcl placement.tcl scan_replace.tcl floorplan.tcl pdn.tcl clock_trunk.tcl)
 
 # scan_replace puts new instances in place of the flops, and the SDC that ORFS
 # writes after the floorplan then loses every exception that named them. The
@@ -64,7 +64,7 @@ floorplan: synth
 	  cp $(FLOW_RESULTS)/2_floorplan.odb $(RESULTS)/floorplan.odb)
 
 # Placement, scan chains and placement checks
-PLACEMENT_INPUTS := $(RESULTS)/floorplan.odb $(SDC) $(addprefix flow/ihp/, sdc_strict.tcl scan_stitch.tcl sram_buffers.tcl place_checks.tcl)
+PLACEMENT_INPUTS := $(RESULTS)/floorplan.odb $(SDC) $(addprefix flow/ihp/, sdc_strict.tcl parasitics.tcl scan_stitch.tcl sram_buffers.tcl place_checks.tcl stage_timing.tcl)
 
 place: floorplan
 	$(call stage,placement,$(PLACEMENT_INPUTS),placed.odb, \
@@ -73,7 +73,7 @@ place: floorplan
 	  cp $(FLOW_RESULTS)/3_place.odb $(RESULTS)/placed.odb)
 
 # Clock tree with setup and hold repair against the built tree
-CLOCK_INPUTS := $(RESULTS)/placed.odb constraints/ihp/skc_flow.sdc $(addprefix flow/ihp/, clock_plan.tcl clock_tree.tcl clock_balance.tcl)
+CLOCK_INPUTS := $(RESULTS)/placed.odb constraints/ihp/skc_flow.sdc $(addprefix flow/ihp/, parasitics.tcl clock_plan.tcl clock_tree.tcl clock_balance.tcl stage_timing.tcl)
 
 cts: place
 	$(call stage,clock,$(CLOCK_INPUTS),cts.odb, \
@@ -83,7 +83,7 @@ cts: place
 	  cp $(FLOW_RESULTS)/4_cts.odb $(RESULTS)/cts.odb)
 
 # Global and detailed routing, antenna repair and filler
-ROUTE_INPUTS := $(RESULTS)/cts.odb flow/ihp/global_route.tcl
+ROUTE_INPUTS := $(RESULTS)/cts.odb $(addprefix flow/ihp/, parasitics.tcl global_route.tcl stage_timing.tcl)
 
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),routed.odb, \

@@ -92,3 +92,5 @@ check_placement -verbose
 # Tree figures for the run record
 report_clock_skew -setup
 report_clock_min_period
+estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_timing.tcl]

@@ -26,6 +26,13 @@ export ADDITIONAL_FAST_LIBS = $(sram)/lib/$(row_bank)_fast_1p32V_m55C.lib $(sram
 export CORNERS = slow fast
 export PLATFORM_TCL = $(here)/sdc_strict.tcl
 
+# Wire estimates from placement on carry sign-off's corner capacitance
+# (flow/ihp/parasitics.tcl): sign-off extracts the slow corner at 1.12 and the
+# fast corner at 0.88 times the nominal capacitance.
+export LAYER_PARASITICS_FILE = $(here)/parasitics.tcl
+export SKC_SLOW_C_SCALE = 1.12
+export SKC_FAST_C_SCALE = 0.88
+
 # stage: synthesis
 export SYNTH_HDL_FRONTEND = slang
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
@@ -52,6 +59,7 @@ export MAKE_TRACKS = $(here)/tracks.tcl
 export FASTROUTE_TCL = $(here)/placement.tcl
 export POST_FLOORPLAN_TCL = $(here)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(here)/floorplan.tcl
+export SKC_PIN_ORDER = $(root)/constraints/ihp/skc_pin_order.csv
 export PDN_TCL = $(here)/pdn.tcl
 export POST_PDN_TCL = $(here)/clock_trunk.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -93,6 +101,7 @@ export SKIP_REPORT_METRICS = 1
 
 # stage: route
 export PRE_GLOBAL_ROUTE_TCL = $(here)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(here)/stage_timing.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with
 # plain filler only.
@@ -106,7 +115,4 @@ export SKC_ECO_SETUP_MARGIN = 0.2
 export SKC_ECO_HOLD_MARGIN = 0.08
 export SKC_ECO_ELECTRICAL_MARGIN = 20
 export SKC_ECO_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
-# Sign-off's corner capacitance against nominal extraction (its SPEF units)
-export SKC_ECO_SLOW_C_SCALE = 1.12
-export SKC_ECO_FAST_C_SCALE = 0.88
 export SKC_ECO_BUFFER = sg13g2_buf_4

@@ -46,7 +46,7 @@ proc routed_parasitics {name} {
   set spef $::env(OBJECTS_DIR)/$name.spef
   write_spef $spef
   foreach corner {slow fast} {
-    set scale $::env(SKC_ECO_[string toupper $corner]_C_SCALE)
+    set scale $::env(SKC_[string toupper $corner]_C_SCALE)
     set in [open $spef]
     set text [read $in]
     close $in
@@ -166,6 +166,9 @@ foreach name [lsort -unique [concat [violators max_slew] [violators max_capacita
   foreach target $targets {
     dict set done [get_full_name $target] 1
   }
+  # An SRAM input buffer's net is don't-touch (flow/ihp/sram_buffers.tcl),
+  # which insert_buffer would refuse.
+  [sta::sta_to_db_net $net] setDoNotTouch 0
   set index [incr buffered]
   insert_buffer -buffer_cell $::env(SKC_ECO_BUFFER) -load_pins $targets \
     -location [list $x $y] -buffer_name eco_electrical_$index -net_name eco_electrical_${index}_net

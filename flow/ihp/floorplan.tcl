@@ -64,56 +64,32 @@ foreach {upper lower} $kernel_banks left [list $spectral_left $spatial_left] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Pins
-# Pins go on tracks: Metal3 every 0.42 um on the west and east edges, Metal2
-# every 0.48 um on the north and south edges.
-proc place_edge_pins {pattern edge first pitch} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set dbu [$block getDbUnitsPerMicron]
-  set names [lsort -dictionary [lmap bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
-    $bterm getName
-  }]]
-  if {$names eq ""} {
-    error "no port matches $pattern"
+# Each signal port goes where the pin order table puts it: its edge, layer and
+# centre along the edge, in um from the die's lower left corner. Pin shapes are
+# 1 um deep and 0.3 um wide, on the Metal3 tracks of the west and east edges
+# and the Metal2 tracks of the north and south edges.
+set die [$block getDieArea]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set table [open $::env(SKC_PIN_ORDER)]
+gets $table
+set ordered {}
+while {[gets $table line] >= 0} {
+  lassign [split $line ,] port edge layer order position
+  switch $edge {
+    west  { set location [list 0 $position]; set size {1.0 0.3} }
+    east  { set location [list $die_right $position]; set size {1.0 0.3} }
+    north { set location [list $position $die_top]; set size {0.3 1.0} }
+    south { set location [list $position 0]; set size {0.3 1.0} }
+    default { error "pin order: $port has no edge $edge" }
   }
-  set position $first
-  foreach name $names {
-    switch $edge {
-      west  { set layer Metal3; set size {1.0 0.3}; set grid 0.42; set location [list 0 $position] }
-      east  { set layer Metal3; set size {1.0 0.3}; set grid 0.42
-              set location [list [expr {[$die xMax] / double($dbu)}] $position] }
-      north { set layer Metal2; set size {0.3 1.0}; set grid 0.48
-              set location [list $position [expr {[$die yMax] / double($dbu)}]] }
-      south { set layer Metal2; set size {0.3 1.0}; set grid 0.48; set location [list $position 0] }
-    }
-    set location [lmap value $location {expr {round($value / $grid) * $grid}}]
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    set position [expr {$position + $pitch}]
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  lappend ordered $port
+}
+close $table
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $ordered} {
+    error "port [$bterm getName] is missing from the pin order"
   }
-  return $position
 }
-
-# Pixel ports face each other across the channel centre.
-set pitch 4.2
-set pixel_span [expr {35 * $pitch}]
-place_edge_pins pix_in_* west [expr {$centre - $pixel_span / 2}] $pitch
-place_edge_pins pix_out_* east [expr {$centre - $pixel_span / 2}] $pitch
-
-# Register port east of the north strip
-set register_left [expr {$core_left + 3 * $row_width + 2 * $channel + $halo}]
-set register_count [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] reg_*]]
-set register_pitch [expr {min(4.8, floor(($core_right - $register_left) / $register_count / 0.48) * 0.48)}]
-if {$register_pitch < 0.96} {
-  error "no room for $register_count register pins east of the row banks"
-}
-place_edge_pins reg_* north $register_left $register_pitch
-
-# Clocks, reset and test ports at the southwest corner
-set next [place_edge_pins clk south [expr {$core_left + 20}] 0]
-place_edge_pins scan_clk south [expr {$next + 9.6}] 0
-set next [place_edge_pins rst_n west [expr {$core_bottom + 10}] 0]
-set next [place_edge_pins scan_mode west [expr {$next + $pitch}] 0]
-set next [place_edge_pins scan_en west [expr {$next + $pitch}] 0]
-set next [place_edge_pins scan_in* west [expr {$next + $pitch}] $pitch]
-place_edge_pins scan_out* west $next $pitch

@@ -48,8 +48,12 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# Placed timing at the slow corner
+# Placed timing
+# ORFS's detailed placement step reads the platform's nominal wire rules again,
+# so the corner rules are read once more before the estimate.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] stage_timing.tcl]
 report_tns -digits 3
 report_wns -digits 3
 report_checks -path_delay max -group_path_count 5 -format end -scenes slow
