@@ -113,9 +113,11 @@ final: eco
 	  cp $(FLOW_RESULTS)/6_final.v $(RESULTS)/final.v; \
 	  cp $(FLOW_RESULTS)/6_final.gds $(RESULTS)/final.gds)
 
-# Layout picture for the README
+# Layout and clock tree pictures for the README (RUN names the run in the caption)
+RUN ?=
 picture: final
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(RESULTS)/final.gds -rd png=runs/skc_layout.png
+	$(OPENROAD_PYTHON) scripts/layout_picture.py $(RESULTS)/final.odb runs/skc_layout.png $(if $(RUN),--run $(RUN))
+	$(OPENROAD_PYTHON) scripts/clock_picture.py $(RESULTS)/final.odb runs/skc_clock.png $(if $(RUN),--run $(RUN))
 
 # sky130 reference netlist and its comparison with the IHP netlist
 sky130:

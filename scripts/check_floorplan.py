@@ -1,6 +1,7 @@
 """Hold a placed skc database and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -9,6 +10,7 @@ import odb
 
 ROOT = Path(__file__).resolve().parent.parent
 SETTINGS = ROOT / "flow" / "ihp" / "config.mk"
+PIN_ORDER = ROOT / "constraints" / "ihp" / "skc_pin_order.csv"
 
 ROW_BANK = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 KERNEL_BANK = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -295,6 +297,47 @@ def check_pins(design):
     return failures
 
 
+def check_pin_order(design, table):
+    """Every signal port on the edge, layer and position of the pin order table, in its order."""
+    failures = []
+    listed = set()
+    along = {}
+    for row in table:
+        name = row["port"]
+        listed.add(name)
+        place = design.pins.get(name)
+        if place is None:
+            failures.append(f"{name} of the pin order is not a placed port")
+            continue
+        x, y, layers = place
+        position = y if row["edge"] in ("west", "east") else x
+        if design.edge_of(x, y) != row["edge"] or layers != {row["layer"]} or abs(position - float(row["position_um"])) > 0.005:
+            failures.append(
+                f"{name} on the {design.edge_of(x, y)} edge at {position:.2f} um on {sorted(layers)}, "
+                f"not {row['edge']} at {row['position_um']} on {row['layer']}"
+            )
+        along.setdefault(row["edge"], []).append((int(row["order"]), float(row["position_um"]), name))
+    for edge, pins in along.items():
+        pins.sort()
+        if [order for order, _, _ in pins] != list(range(1, len(pins) + 1)):
+            failures.append(f"the {edge} edge's order numbers are not 1 to {len(pins)}")
+        for (_, low, first), (_, high, second) in zip(pins, pins[1:]):
+            if high <= low:
+                failures.append(f"{second} follows {first} in the order but not along the {edge} edge")
+    unlisted = sorted(set(design.pins) - listed)
+    if unlisted:
+        failures.append(f"{len(unlisted)} ports missing from the pin order, such as {unlisted[0]}")
+    return failures
+
+
+def read_pin_order(path):
+    with open(path, newline="") as table:
+        rows = list(csv.DictReader(table))
+    if not rows or set(rows[0]) != {"port", "edge", "layer", "order", "position_um"}:
+        raise SystemExit(f"FAIL  {path} is not a pin order table")
+    return rows
+
+
 def check_layers(design, settings, tech):
     failures = []
     if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
@@ -445,7 +488,7 @@ def check_scan(design):
     return failures
 
 
-def run_checks(block, settings):
+def run_checks(block, settings, pin_order):
     design = Design(block)
     tech = block.getDataBase().getTech()
     results = {}
@@ -453,6 +496,7 @@ def run_checks(block, settings):
     results["macros and channels"] = check_macros(design)
     results["keep-outs"] = check_keepouts(design)
     results["pin sides"] = check_pins(design)
+    results["pin order"] = check_pin_order(design, pin_order)
     results["routing layers"] = check_layers(design, settings, tech)
     results["scan"] = check_scan(design)
     return results
@@ -468,8 +512,8 @@ def report(results):
     return failed
 
 
-def selftest(path, settings):
-    """Show the macro, layer and scan checks failing once: a moved macro, a wrong top layer, a cut chain."""
+def selftest(path, settings, pin_order):
+    """Show the macro, layer, pin order and scan checks failing once: a moved macro, a wrong top layer, clk listed on another edge, a cut chain."""
     passed = 0
 
     database = odb.dbDatabase.create()
@@ -479,7 +523,7 @@ def selftest(path, settings):
     x, y = moved.getLocation()
     moved.setPlacementStatus("PLACED")
     moved.setLocation(x + int(10 * block.getDbUnitsPerMicron()), y)
-    failures = run_checks(block, settings)["macros and channels"]
+    failures = run_checks(block, settings, pin_order)["macros and channels"]
     print(f"selftest: {moved.getName()} moved 10 um east")
     for failure in failures:
         print(f"      {failure}")
@@ -487,8 +531,17 @@ def selftest(path, settings):
 
     database = odb.dbDatabase.create()
     odb.read_db(database, str(path))
-    failures = run_checks(database.getChip().getBlock(), dict(settings, MAX_ROUTING_LAYER="TopMetal1"))["routing layers"]
+    failures = run_checks(database.getChip().getBlock(), dict(settings, MAX_ROUTING_LAYER="TopMetal1"), pin_order)["routing layers"]
     print("selftest: settings with MAX_ROUTING_LAYER = TopMetal1")
+    for failure in failures:
+        print(f"      {failure}")
+    passed += not failures
+
+    wrong_order = [dict(row, edge="north") if row["port"] == "clk" else row for row in pin_order]
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    failures = run_checks(database.getChip().getBlock(), settings, wrong_order)["pin order"]
+    print("selftest: pin order with clk on the north edge")
     for failure in failures:
         print(f"      {failure}")
     passed += not failures
@@ -501,7 +554,7 @@ def selftest(path, settings):
     driver = next((iterm for iterm in port.getNet().getITerms() if iterm.isOutputSignal()), None)
     if driver is not None:
         driver.disconnect()
-    failures = run_checks(block, settings)["scan"]
+    failures = run_checks(block, settings, pin_order)["scan"]
     print("selftest: scan_out[0] cut from its driver")
     for failure in failures:
         print(f"      {failure}")
@@ -513,18 +566,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("database")
     parser.add_argument("--settings", default=str(SETTINGS))
+    parser.add_argument("--pin-order", default=str(PIN_ORDER))
     parser.add_argument("--selftest", action="store_true", help="also show each check failing on a bad input")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    pin_order = read_pin_order(args.pin_order)
     database = odb.dbDatabase.create()
     if not Path(args.database).is_file():
         print(f"FAIL  no database {args.database}")
         return 1
     odb.read_db(database, args.database)
-    failed = report(run_checks(database.getChip().getBlock(), settings))
+    failed = report(run_checks(database.getChip().getBlock(), settings, pin_order))
     if args.selftest:
-        passed = selftest(args.database, settings)
+        passed = selftest(args.database, settings, pin_order)
         if passed:
             print(f"FAIL  selftest: {passed} bad inputs passed")
             failed += 1
