@@ -75,7 +75,8 @@
       "+test=regs",
       "+test=reg_reset",
       "+test=core_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=scan"
     ]
   },
   "spec": "doc/plan.rst",

@@ -351,7 +351,7 @@ def errors(reach):
 
 
 def clamps(reach):
-    case = Case("clamps", reach, "clamps: smile clamps, keystone clamps, saturation, then all at once, edge rows and columns")
+    case = Case("clamps", reach, "clamps: smile clamps, keystone clamps, saturation, then all at once, edge rows and columns, then a mirrored row")
     case.load_all_kernels = True
     case.kernel = clamp_kernel
     slope = -(-(reach + 4) // 4) << 13
@@ -364,10 +364,13 @@ def clamps(reach):
     key_ramp = [(-(reach + 4) * ONE_COLUMN) & skc.MASK, 1 << 13, 0, 0, ONE_COLUMN + slope, 0, 0, 0]
     key_mixed = [(-(reach + 3) * ONE_COLUMN + 0x1357) & skc.MASK, 0x2345, 0x111, 1,
                  ONE_COLUMN + slope + 0x1001, 3, 0, 0]
+    # A scale of -1 sets the top bits of the stride, and the positions wrap at 32 bits.
+    key_mirror = [(1023 * ONE_COLUMN + (128 << 12)) & skc.MASK, 0, 0, 0, (-ONE_COLUMN) & skc.MASK, 0, 0, 0]
     sets = ((smile_ramp + key_fixed, skc.SMILE_CLAMP),
             (smile_fixed + key_ramp, skc.KEYSTONE_CLAMP),
             (smile_wild + key_wild, skc.SATURATED),
-            (smile_mixed + key_mixed, skc.SMILE_CLAMP | skc.KEYSTONE_CLAMP | skc.SATURATED))
+            (smile_mixed + key_mixed, skc.SMILE_CLAMP | skc.KEYSTONE_CLAMP | skc.SATURATED),
+            (smile_fixed + key_mirror, skc.KEYSTONE_CLAMP))
     case.setup_set(sets[0][0])
     cycle = FIRST_SOF
     for index, (_, flags) in enumerate(sets):
@@ -388,7 +391,7 @@ def clamps(reach):
 
 def verify_clamps(case, nominal):
     for row in nominal["model"].rows:
-        if row.frame.number >= 3:
+        if row.frame.number in (3, 4):
             counts = skc.saturation_counts(row.sources, *row.settings, case.reach)
             if min(counts) == 0:
                 raise skc.ModelError("clamps: frame %d row %d misses a saturation end %s" % (row.frame.number, row.band, counts))
@@ -557,6 +560,11 @@ def resets(reach):
                       (-1, 99), (-1, 254), 1, -1)
 
 
+def scan(reach):
+    return short_case("scan", reach, "scan: short frame with the core and the register port on scan_clk",
+                      (0, 77), (-1, 160), -1, -1)
+
+
 # Build and write
 
 def probe_kernels(case):
@@ -623,7 +631,7 @@ def build(case):
     return lines, nominal
 
 
-CASES = (workload, frames, gaps, errors, clamps, abort, regs, reg_reset, core_reset, resets)
+CASES = (workload, frames, gaps, errors, clamps, abort, regs, reg_reset, core_reset, resets, scan)
 
 
 def main():

@@ -11,6 +11,7 @@ module skc_tb;
   localparam logic [15:0] ADDR_KERNEL = 16'h1000;
   localparam int ROW_BEATS = 512;
   localparam real REG_PERIOD = 25.0;
+  localparam real SCAN_PERIOD = 40.0;
   localparam real RESET_LENGTH = 100.0;
   localparam int ERROR_LIMIT = 10;
 
@@ -65,10 +66,15 @@ module skc_tb;
     .scan_out(scan_out)
   );
 
+  // In scan mode the core and the register port both run on scan_clk, and the bench follows
+  wire core_clock = scan_mode ? scan_clk : clk;
+  wire port_clock = scan_mode ? scan_clk : reg_clk;
+
   string test_name = "workload";
   string case_path;
   int seed = 1;
   real period_ns = 8.51;
+  real cycle_ns = 8.51;
   real reg_phase_ns = 7.3;
   int errors = 0;
   bit finished = 1'b0;
@@ -143,7 +149,7 @@ module skc_tb;
   longint origin = 0;
   bit case_started = 1'b0;
 
-  always @(posedge clk) begin
+  always @(posedge core_clock) begin
     edges <= edges + 1;
   end
 
@@ -184,7 +190,7 @@ module skc_tb;
     end
   end
 
-  always @(negedge reg_clk) begin
+  always @(negedge port_clock) begin
     if (monitors_on) begin
       if (!reg_ack && reg_rdata != 32'h0) begin
         fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
@@ -202,7 +208,7 @@ module skc_tb;
   longint row_cycles = 0;
   int rows_seen = 0;
 
-  always @(negedge clk) begin
+  always @(negedge core_clock) begin
     if (!monitors_on || !rst_n) begin
       if (monitors_on && core_in_reset() && (pix_out_valid || pix_out_sof || pix_out_sol || pix_out_data != 0)) begin
         fail("pix_out not 0 while rst_n is low");
@@ -287,7 +293,7 @@ module skc_tb;
   int out_frame = -1;
   int out_row = 0;
 
-  always @(negedge clk) begin
+  always @(negedge core_clock) begin
     longint cycle;
     cycle = case_cycle();
     if (rows_checked && rst_n) begin
@@ -339,7 +345,7 @@ module skc_tb;
   // beat trace for netlist comparison
   bit trace_on = 1'b0;
 
-  always @(negedge clk) begin
+  always @(negedge core_clock) begin
     if (trace_on && case_started && pix_out_valid) begin
       $display("TRACE %0d %b %b %h", case_cycle(), pix_out_sof, pix_out_sol, pix_out_data);
     end
@@ -547,9 +553,9 @@ module skc_tb;
     transfer.rdata = '0;
     transfer.ack_time = -1.0;
 
-    @(negedge reg_clk);
+    @(negedge port_clock);
     while (!reg_rst_n) begin
-      @(negedge reg_clk);
+      @(negedge port_clock);
     end
     reg_we = transfer.write;
     reg_addr = transfer.addr;
@@ -560,12 +566,12 @@ module skc_tb;
     // request phase
     waited = 0;
     forever begin
-      @(negedge reg_clk);
+      @(negedge port_clock);
       if (!reg_rst_n) begin
         reg_req = 1'b0;
         transfer.aborted = 1'b1;
         transfer.done_time = $realtime;
-        @(negedge reg_clk);
+        @(negedge port_clock);
         scramble_port_bus();
         return;
       end
@@ -590,7 +596,7 @@ module skc_tb;
 
     // acknowledged, held for a while
     for (int i = 0; i < hold_cycles; i++) begin
-      @(negedge reg_clk);
+      @(negedge port_clock);
       if (!reg_rst_n) begin
         break;
       end
@@ -604,7 +610,7 @@ module skc_tb;
     // release phase
     waited = 0;
     forever begin
-      @(negedge reg_clk);
+      @(negedge port_clock);
       if (waited == 0) begin
         scramble_port_bus();
       end
@@ -662,9 +668,9 @@ module skc_tb;
   endtask
 
   task automatic send_beat(input bit sof, input bit sol, input logic [31:0] data);
-    @(negedge clk);
+    @(negedge core_clock);
     drive_beat(sof, sol, data);
-    @(negedge clk);
+    @(negedge core_clock);
     drive_idle();
   endtask
 
@@ -678,7 +684,7 @@ module skc_tb;
     index = 0;
     beat = 0;
     while (index < bursts.size()) begin
-      @(negedge clk);
+      @(negedge core_clock);
       if (case_cut) begin
         break;
       end
@@ -702,7 +708,7 @@ module skc_tb;
         drive_idle();
       end
     end
-    @(negedge clk);
+    @(negedge core_clock);
     drive_idle();
   endtask
 
@@ -710,7 +716,7 @@ module skc_tb;
     transfer_t transfer;
     foreach (accesses[i]) begin
       while (!case_cut && case_cycle() < accesses[i].cycle) begin
-        @(negedge clk);
+        @(negedge core_clock);
       end
       if (case_cut) begin
         break;
@@ -746,16 +752,16 @@ module skc_tb;
       port_write(setup_writes[i].addr, setup_writes[i].data);
     end
     repeat (64) begin
-      @(posedge clk);
+      @(posedge core_clock);
     end
-    @(negedge clk);
+    @(negedge core_clock);
     origin = edges + 1;
     case_started = 1'b1;
   endtask
 
   task automatic run_case(input string path);
     load_case(path);
-    deadline = $realtime + setup_writes.size() * 2000.0 + (end_cycle + 4000) * period_ns + accesses.size() * 2000.0;
+    deadline = $realtime + setup_writes.size() * 2000.0 + (end_cycle + 4000) * cycle_ns + accesses.size() * 2000.0;
     start_case();
     run_case_setup();
     fork
@@ -763,7 +769,7 @@ module skc_tb;
       run_case_accesses();
       begin
         while (case_cycle() < end_cycle) begin
-          @(negedge clk);
+          @(negedge core_clock);
         end
       end
     join
@@ -1095,7 +1101,7 @@ module skc_tb;
       fail($sformatf("%s has no output rows to cut", path));
       return;
     end
-    deadline = $realtime + setup_writes.size() * 2000.0 + (end_cycle + 4000) * period_ns + accesses.size() * 2000.0;
+    deadline = $realtime + setup_writes.size() * 2000.0 + (end_cycle + 4000) * cycle_ns + accesses.size() * 2000.0;
 
     first = rows[0].cycle + 100;
     last = rows[rows.size() - 1].cycle + ROW_BEATS - 100;
@@ -1129,13 +1135,13 @@ module skc_tb;
       run_case_accesses();
       begin
         while (case_cycle() < cut - 20) begin
-          @(negedge clk);
+          @(negedge core_clock);
         end
         port_transfer(transfer, $urandom_range(3, 0));
       end
       begin
         while (case_cycle() < cut) begin
-          @(negedge clk);
+          @(negedge core_clock);
         end
         #(random_time(0.2, period_ns - 0.2));
         $display("core reset at cycle %0d of the case, %0d beats into an output row", cut, out_beats);
@@ -1157,7 +1163,7 @@ module skc_tb;
     read_expect(ADDR_STATUS, 32'h1, 32'h1FF, "STATUS after mid-frame rst_n");
     read_expect(ADDR_FRAMES, 32'h0, '1, "FRAMES after mid-frame rst_n");
     repeat (1200) begin
-      @(negedge clk);
+      @(negedge core_clock);
     end
   endtask
 
@@ -1187,7 +1193,7 @@ module skc_tb;
       endcase
       beat = 0;
       while (traffic_on && beat < length) begin
-        @(negedge clk);
+        @(negedge core_clock);
         if ($urandom_range(31, 0) == 0) begin
           drive_idle();
         end else begin
@@ -1196,10 +1202,10 @@ module skc_tb;
           beat++;
         end
       end
-      @(negedge clk);
+      @(negedge core_clock);
       drive_idle();
       repeat ($urandom_range(3, 0) == 0 ? $urandom_range(60, 1) : 0) begin
-        @(negedge clk);
+        @(negedge core_clock);
       end
     end
     drive_idle();
@@ -1264,7 +1270,7 @@ module skc_tb;
         end
       end
       repeat ($urandom_range(8, 0)) begin
-        @(negedge reg_clk);
+        @(negedge port_clock);
       end
     end
   endtask
@@ -1380,6 +1386,71 @@ module skc_tb;
     $display("24 resets, %0d with a transfer in flight, %0d output rows left", resets_in_flight, rows_seen);
   endtask
 
+  // scan mode
+  bit scan_clk_on = 1'b1;
+
+  task automatic timed_write(input int index, input logic [31:0] value, output realtime latency);
+    transfer_t transfer;
+    transfer.write = 1'b1;
+    transfer.addr = staging_address(index);
+    transfer.wdata = value;
+    port_transfer(transfer, 0);
+    staging_model[index] = value;
+    latency = transfer.acked ? transfer.ack_time - transfer.raise_time : -1.0;
+  endtask
+
+  // Each reset is pulsed with scan_clk stopped. In scan mode the resets bypass their synchronizers,
+  // so the registers must clear without a clock edge and the first access after the release must
+  // take exactly as long as one with no reset before it.
+  task automatic test_scan();
+    realtime steady;
+    realtime latency;
+    string name;
+
+    deadline = $realtime + 100000.0;
+    fill_staging();
+    port_write(ADDR_CTRL, 32'h1);
+    check_staging(-1, "staging on scan_clk");
+    read_expect(ADDR_CTRL, 32'h1, '1, "CTRL on scan_clk");
+    read_expect(ADDR_STATUS, 32'h0, 32'h1FF, "STATUS with ENABLE set on scan_clk");
+
+    for (int kind = 0; kind < 2; kind++) begin
+      name = (kind == 0) ? "reg_rst_n" : "rst_n";
+
+      // Both writes start with the handshake levels settled, so that they take the same time
+      repeat (8) begin
+        @(negedge scan_clk);
+      end
+      timed_write(3, $urandom, steady);
+      repeat (8) begin
+        @(negedge scan_clk);
+      end
+      scan_clk_on = 1'b0;
+      #(SCAN_PERIOD);
+      if (kind == 0) begin
+        pulse_port_reset();
+      end else begin
+        pulse_core_reset();
+        for (int i = 0; i < 16; i++) begin
+          staging_model[i] = 32'h0;
+        end
+      end
+      #(SCAN_PERIOD);
+      scan_clk_on = 1'b1;
+
+      timed_write(5, $urandom, latency);
+      $display("scan mode: write after %s acknowledged in %0.1f ns, %0.1f ns with no reset before it", name, latency,
+               steady);
+      if (latency < 0.0 || latency > steady + 1.0 || latency < steady - 1.0) begin
+        fail($sformatf("scan mode: first write after %s took %0.1f ns, %0.1f ns without a reset", name, latency,
+                       steady));
+      end
+      check_staging(-1, $sformatf("staging after %s in scan mode", name));
+      read_expect(ADDR_CTRL, (kind == 0) ? 32'h1 : 32'h0, '1, $sformatf("CTRL after %s in scan mode", name));
+      read_expect(ADDR_STATUS, (kind == 0) ? 32'h0 : 32'h1, 32'h1FF, $sformatf("STATUS after %s in scan mode", name));
+    end
+  endtask
+
   // top
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1393,13 +1464,23 @@ module skc_tb;
     $display("test %s, seed %0d, clk period %0.3f ns, reg_clk phase %0.3f ns", test_name, seed, period_ns,
              reg_phase_ns);
 
+    // The scan run holds clk and reg_clk still, so the core can run on scan_clk alone
+    scan_mode = (test_name == "scan");
+    cycle_ns = scan_mode ? SCAN_PERIOD : period_ns;
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      begin
+      if (!scan_mode) begin
+        forever #(period_ns / 2.0) clk = ~clk;
+      end
+      if (!scan_mode) begin
         #(reg_phase_ns);
         forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
       end
-      forever #20.0 scan_clk = ~scan_clk;
+      forever begin
+        #(SCAN_PERIOD / 2.0);
+        if (scan_clk_on || scan_clk) begin
+          scan_clk = ~scan_clk;
+        end
+      end
     join_none
 
     deadline = 20000.0;
@@ -1427,13 +1508,17 @@ module skc_tb;
         test_resets();
         run_case(case_path);
       end
+      "scan": begin
+        test_scan();
+        run_case(case_path);
+      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
     endcase
 
     repeat (20) begin
-      @(negedge clk);
+      @(negedge core_clock);
     end
     finish_run();
   end
