@@ -142,8 +142,8 @@ comparison, followed by one summary line::
     CLOCK insertion_max_ns <ns> skew_ns <ns>
 
 The check fails when the largest insertion delay exceeds 3.0 ns or the spread
-exceeds 0.6 ns. ``report_clock_skew`` is not judged, because it adds the clock
-uncertainty and takes the worst launch and capture pair. It also fails when
+exceeds 0.6 ns. ``report_clock_skew`` is printed with its pair and not judged,
+for the reasons given in Skew figures below. It also fails when
 ``clk`` does not reach all ten SRAM clock pins. Settings come from the
 environment:
 
@@ -170,6 +170,83 @@ environment:
 
 Only ``clk`` in functional mode is measured. The ``reg_clk`` and ``scan_clk``
 trees, the fast corner and the clock's slew are left to sign-off.
+
+
+Skew figures
+============
+
+The specification's skew limit of 0.6 ns applies to the sinks of the core
+clock in functional mode, which are the register and SRAM clock pins that
+``clk`` reaches. The clock report takes it as the spread of their late
+arrivals at the slow corner. Every arrival carries the same 5% derate, so the
+figure shows the balance of the tree alone. In run r6 it is 0.543 ns, from
+``u_regs/g_stage[14].value[24]$_DFF_PN0_/CLK`` at 2.256 ns to
+``u_row_store/dout_q[5][12]$_DFF_P_/CLK`` at 2.799 ns.
+
+The ``report_clock_skew -setup`` figure that the script prints beside it
+measures something else. For every register it follows the output through
+the logic to each pin with a setup check, and takes the launch latency at the
+late derate, less the capture latency at the early derate and the CRPR, plus
+the setup uncertainty of 0.26 ns. The capture pins include the clock pin of
+every clock gate (``sg13g2_slgcp_1``), because the gate's enable is checked
+against it. A gate's clock pin lies above the gate's own part of the tree,
+so it sees the clock earlier than the registers below it by the delay of the
+gate and that tree. In runs r3, r4 and r6 the worst pair is a register whose
+output reaches a gate enable, and the clock pin of that gate. The script
+names the pair after the figure::
+
+    report_clock_skew pair u_seq/row_start$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1) to u_datapath/u_gate_spatial.u_cell_r3_2/CLK (sg13g2_slgcp_1)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 34 10 14
+
+   * - Run
+     - Launch, late latency
+     - Capture at a gate, early latency
+     - CRPR
+     - Reported
+   * - r3
+     - ``u_pix_in/row_index[3]$_DFFE_PN0P_/CLK``, 2.544 ns
+     - ``u_regs/u_active_gate.u_cell_r7_0/CLK``, 1.245 ns
+     - 0.072 ns
+     - 1.488 ns
+   * - r4
+     - ``u_seq/row_start$_DFF_PN0_/CLK``, 2.598 ns
+     - ``u_datapath/u_gate_spatial.u_cell_r3_2/CLK``, 1.434 ns
+     - 0.041 ns
+     - 1.383 ns
+   * - r6
+     - ``u_seq/row_start$_DFF_PN0_/CLK``, 2.576 ns
+     - ``u_datapath/u_gate_spatial.u_cell_r3_2/CLK``, 1.366 ns
+     - 0.045 ns
+     - 1.425 ns
+
+In r6 the clock pin of ``u_gate_spatial.u_cell_r3_2`` has a late latency of
+1.516 ns, and the 60 registers below the gate see the clock at 2.390 to
+2.412 ns. The path from ``u_seq/row_start`` to the gate's ``GATE`` pin is a
+clock gating check with 2.296 ns of setup slack in the same session, and
+sign-off judges it with the other setup paths. It is not a skew between two
+sinks, and the 0.6 ns limit does not apply to it. The SRAM Liberty has no
+internal clock latency, so ``-include_internal_latency`` gives the same
+figures. The same gate pair comes out for ``scan_clk`` in shift mode and at
+the fast corner.
+``report_clock_skew -hold`` picks ``u_datapath/access_phase[2]$_DFFE_PP_/CLK``
+and ``u_datapath/kernel[1].u_bank/u_sram/A_CLK`` in r6 (0.752 ns), again with
+the early launch against the late capture, while their late arrivals differ
+by 0.431 ns.
+
+We also listed the pairs of sinks that ``report_clock_skew`` forms itself,
+in which a register's output reaches a checked pin of another register or an
+SRAM, from its debug output (``sta::set_debug clk_skew 2``). In r6 the largest
+difference of late arrivals among them is 0.458 ns, from
+``u_pix_in/wr_data[5]$_DFF_P_/CLK`` at 2.789 ns to
+``u_row_store/g_bank[2].u_sram/A_CLK`` at 2.330 ns on the row store write
+data. With the late launch against the early capture and CRPR credited, the
+same pair reads 0.641 ns, and 0.901 ns with the setup uncertainty. The
+derates stand for on-chip variation in the setup and hold checks, which
+sign-off makes (this path has 6.152 ns of setup slack), and they are not
+held to the skew limit.
 
 
 Utilization

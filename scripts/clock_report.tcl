@@ -122,13 +122,19 @@ foreach item $arrivals {
 set mean [expr {$total / [llength $arrivals]}]
 set spread [expr {$latest - $earliest}]
 
-# report_clock_skew takes the worst launch and capture pair with uncertainty
-# and CRPR, so it is printed for comparison and not judged.
+# report_clock_skew also pairs a register with the clock pin of a clock gate
+# that its output reaches, which sits above the gate's own tree, and it adds
+# the setup uncertainty. It is printed with its pair for comparison and not judged.
 sta::redirect_string_begin
 report_clock_skew -setup -digits 3
 set skew_report [sta::redirect_string_end]
-if {![regexp {Clock clk\n(?:[^\n]*\n)*?\s*(-?[0-9.]+) setup skew} $skew_report -> reported_skew]} {
+if {![regexp {Clock clk\n(?:[^\n]*\n)*?\s*(-?[0-9.]+) setup skew} $skew_report -> reported_skew]
+    || ![regexp {Clock clk\n\s*\S+ source latency (\S+) \S+\n\s*\S+ target latency (\S+) } $skew_report -> skew_source skew_target]} {
   stop "report_clock_skew gave no setup skew for clk"
+}
+set skew_pair {}
+foreach pin [list $skew_source $skew_target] {
+  lappend skew_pair "$pin ([get_property [[sta::find_pin $pin] instance] ref_name])"
 }
 
 puts [format "sinks %d (%d registers, %d SRAM clock pins)" [llength $arrivals] \
@@ -137,6 +143,7 @@ puts [format "insertion max %.3f ns at %s" $latest $latest_pin]
 puts [format "insertion min %.3f ns at %s" $earliest $earliest_pin]
 puts [format "insertion mean %.3f ns" $mean]
 puts [format "arrival spread %.3f ns, report_clock_skew %.3f ns" $spread $reported_skew]
+puts "report_clock_skew pair [join $skew_pair { to }]"
 puts [format "CLOCK insertion_max_ns %.3f skew_ns %.3f" $latest $spread]
 
 # Judgement
