@@ -36,7 +36,7 @@ whenever ``reg_ack`` is 0 and during the acknowledge of a write.
      - in
      - 1
      - async
-     - south
+     - west
      - Core reset, active low
    * - ``pix_in_valid``
      - in
@@ -144,25 +144,25 @@ whenever ``reg_ack`` is 0 and during the acknowledge of a write.
      - in
      - 1
      - static
-     - south
+     - west
      - Test mode, selects ``scan_clk`` and bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1
      - static
-     - south
+     - west
      - Shift enable, also the test enable of all clock gates
    * - ``scan_in``
      - in
      - 8
      - ``scan_clk``
-     - south
+     - west
      - Chain inputs, connected when the flow stitches the chains
    * - ``scan_out``
      - out
      - 8
      - ``scan_clk``
-     - south
+     - west
      - Chain outputs, tied to 0 in the RTL until the chains are stitched
 
 The ``skc`` module has one parameter, ``R``, the keystone reach in columns (8
@@ -466,32 +466,235 @@ Resets.
 Integration notes
 =================
 
-Chip integration must provide the following.
+The block is handed to the chip as one hard macro. The figures below come from
+run r6, the latest routed database, which is not yet signed off because one
+slew pin is still open. Each figure names the check that measured it.
 
-* ``clk`` and ``scan_clk`` enter at the southwest corner of the block, beside
-  the chip's clock pad. The block's own insertion delay from the ``clk`` pin is
-  at most 3.0 ns and its skew at most 0.6 ns.
-* Both resets are active low and may be asserted and released asynchronously.
-  Each must be held for at least 100 ns (4 ``reg_clk`` periods) with ``clk``
-  and ``reg_clk`` running, as derived in the design specification, section
-  Resets. The register master must lower ``reg_req`` during ``reg_rst_n``,
-  which it does if it shares that reset.
-* In functional mode ``scan_mode`` and ``scan_en`` are held at 0. For scan
-  shift both are 1, ``scan_clk`` (40 ns) then clocks all registers of both
-  trees, and the resets come straight from the pins. Capture uses
-  ``scan_mode`` 1 and ``scan_en`` 0. Chain i runs from ``scan_in[i]`` to
-  ``scan_out[i]``.
-* The pin order is the one set by the pin placement step of the IHP floorplan
-  script, and it is carried in the LEF view. The sides are pixel input west,
-  pixel output east, register port north, clocks at the southwest corner, and
-  ``rst_n`` and the scan pins on the south and west edges near that corner.
-* The supply pins are the TopMetal1 straps of the block, which the chip's
-  TopMetal2 grid must reach. The static drop inside the block is held to 3%
-  per rail with feed points assumed at the chip's TopMetal2 pitch, and the
-  chip's own drop adds to it. The block routes signals on Metal1 to Metal5 and
-  leaves TopMetal2 to the chip.
+Clocks
+------
 
-The block is timed against the following port budgets:
+``clk`` enters on the south edge near the southwest corner, on Metal2, with its
+pin centred 40.32 um east of the die's southwest corner. ``scan_clk`` enters
+on the same edge 9.6 um further east (49.92 um), and ``reg_clk`` enters on
+the north edge at 1,551.84 um. Inside the block ``clk`` goes through the clock
+mux to a hand-placed trunk and the tap regions described in the design
+specification, section Clock tree.
+
+.. list-table:: Insertion of ``clk`` from its pin, slow corner (run r6, ``scripts/clock_report.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Latest sink
+     - 2.799 ns
+   * - Earliest sink
+     - 2.256 ns
+   * - Mean over 3,887 sinks (registers and SRAM clock pins)
+     - 2.486 ns
+   * - Spread between latest and earliest
+     - 0.543 ns
+
+These are late arrivals with the 5% derate of the constraints, on parasitics
+extracted from the routes at the kit's nominal capacitance. Sign-off takes
+the mean arrival at the registers as the reference for the port budgets
+listed below, and gives it per clock and corner:
+
+.. list-table:: Mean clock arrival at the registers (run r6, sign-off, clocks group)
+   :header-rows: 1
+
+   * - Clock (mode)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` (func)
+     - 2.399 ns
+     - 1.532 ns
+     - 1.048 ns
+   * - ``reg_clk`` (func)
+     - 0.643 ns
+     - 0.413 ns
+     - 0.280 ns
+   * - ``scan_clk`` (shift)
+     - 2.475 ns
+     - 1.574 ns
+     - 1.074 ns
+
+The chip's clock tree must treat the block's ``clk`` pin as a sink that
+already carries this insertion. The input and output budgets count from the
+mean arrival inside the block, so the chip has to deliver the edge to the
+``clk`` pin earlier than to the deserializer and framer registers by about
+2.4 ns at the slow corner and 1.05 ns at the fast corner. The same holds for
+``reg_clk`` against the register master, with the smaller figures of its
+short tree. The delay of the chip's own tree up to the pin comes on top of the
+block's 3.0 ns limit, which is counted from the pin.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+a two-flop synchronizer in their own domain, and ``rst_n`` also reaches the
+register-port front end through a synchronizer on ``reg_clk``. The chip may
+therefore assert and release both at any time, but it must drive them free of
+glitches, since any low pulse resets flops at once. Each reset must be held
+for the minimum length given in the design specification, section Resets,
+Minimum length, with both clocks running. What a reset of one domain alone
+does to the other, and what the register master must do meanwhile, is given
+in the same section. In scan mode the synchronizers are bypassed and both pins
+reach the flops directly.
+
+Scan
+----
+
+In functional operation ``scan_mode`` and ``scan_en`` are held at 0. The flow
+stitches the eight chains by location, seven on the core tree and one on the
+register-port tree, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table:: Scan chains (run r6)
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flops
+   * - 0 to 5
+     - ``clk``
+     - 554 each
+   * - 6
+     - ``clk``
+     - 553
+   * - 7
+     - ``reg_clk``
+     - 92
+   * - Total
+     -
+     - 3,969
+
+The lengths were counted on ``build/skc/final.odb`` by a short OpenDB query,
+not part of the repository, that follows each ``scan_out[i]`` back through
+the scan data pins (``SCD``) and the port buffers to ``scan_in[i]``. They
+agree with the trace of the project's scan shift check on the same database
+(document Project checks, section Scan shift), which also shifted a pattern
+through all eight chains.
+
+For shift the tester sets ``scan_mode`` and ``scan_en`` to 1 and clocks
+``scan_clk`` at 40 ns (25 MHz). A full load takes 554 shifts, 22.2 us. Sign-off
+times shift with every input changing up to a quarter period (10 ns) after the
+mean ``scan_clk`` arrival of the table above and every output strobed in the
+last quarter period before the next edge. Capture uses ``scan_mode`` 1 and
+``scan_en`` 0. During a scan test the tester must hold the following static:
+
+* ``scan_mode`` at 1 for the whole test. Its paths to the clock muxes and the
+  reset bypasses are not timed, so it may change only while no clock runs.
+* ``scan_en``, which sign-off holds by case analysis in each mode, so it has
+  no timed path. It changes between shift and capture only while
+  ``scan_clk`` is stopped low.
+* ``rst_n`` and ``reg_rst_n`` at 1 during shift, because in scan mode they
+  reach the flops without their synchronizers.
+
+``clk`` and ``reg_clk`` may keep running in scan mode, since the muxes then
+pass only ``scan_clk``. Capture timing and stuck-at coverage were not
+analysed.
+
+Supply
+------
+
+The block's only supply pins are its TopMetal1 straps. They run north-south,
+2.2 um wide, with one VDD and one VSS strap in every 75.6 um. The first VSS
+strap is centred 13.6 um east of the core's west edge (33.76 um from the die
+corner), and each VDD strap lies 37.8 um east of a VSS strap (first at
+71.56 um). The straps run from y = 6.18 um to 1,271.46 um. Both nets also
+have a 5 um wide TopMetal1 side of the core ring at the west and east edges,
+so each net has 28 TopMetal1 pin shapes, 26 straps and two ring sides. Metal5
+carries the ring's north and south sides and the straps over the SRAMs.
+Signals use Metal2 to Metal5, and TopMetal2 is free for the chip.
+
+The chip's TopMetal2 grid has to land on these straps with TopVia2. For the
+IR analysis we assumed that grid to run east-west with one VDD and one VSS
+strap every 151.2 um, which is twice the TopMetal1 pitch and puts the two
+rails 75.6 um apart. In block coordinates the VDD straps lie at
+y = 60.48 um + k x 151.2 um and the VSS straps at y = 136.08 um + k x 151.2 um,
+for k = 0 to 7, joined by TopVia2 at every crossing with a TopMetal1 strap of
+their own net. That gives 208 VDD and 216 VSS feed points, listed in the
+sign-off configuration. A chip grid with a coarser pitch or other offsets
+changes the feed points, and the block's drop must then be analysed again
+with the chip's points.
+
+IR drop
+-------
+
+The specification limits the static drop to 3% per rail. In a hierarchy the
+drops of the levels add, so the limit is shared out between them. The block's
+share is 1.0%, and the chip's grid gets the other 2.0% from its supply down to
+the TopMetal2 straps.
+
+.. list-table:: Static drop at 1.2 V with the feed points above (run r6, sign-off, ir group)
+   :header-rows: 1
+
+   * - Rail
+     - Block, measured
+     - Block share
+     - Chip share
+   * - VDD
+     - 0.11% (1.35 mV)
+     - 1.0% (12 mV)
+     - 2.0% (24 mV)
+   * - VSS
+     - 0.09% (1.05 mV)
+     - 1.0% (12 mV)
+     - 2.0% (24 mV)
+
+The per-instance power comes from the 48-row workload. Sign-off judges the
+block against the whole 3%, and the 1.0% share holds with a wide margin only
+as long as the feed points are as assumed. Dynamic drop was not analysed.
+
+Decoupling
+----------
+
+The block holds no decap cells. The flow fills the rows with
+``sg13g2_fill_1`` and ``sg13g2_fill_2`` only (flow configuration, route
+stage), on the grounds that the kit's decap cells break the Metal1 rule M1.b.
+The rule is defined in the KLayout DRC deck of the IHP SG13G2 PDK, section
+5.16 Metal1 (``libs.tech/klayout/tech/drc/rule_decks/beol/5_16_metal1.drc``),
+with the value 0.18 um from the deck's default rule table::
+
+    # Rule M1.b: Min. Metal1 space or notch is 0.18µm
+    m1_b_l = metal1_drw.space(m1_b_value.um, euclidian)
+    m1_b_l.output('M1.b', "5.16. M1.b: Min. Metal1 space or notch: #{m1_b_value}μm.")
+
+Note that this conflict has not been reproduced. The deck's rules gave no
+M1.b marker on ``sg13g2_decap_4`` and ``sg13g2_decap_8`` abutted to every cell
+of the library in both row orientations, nor on two windows of r6's layout
+(300 x 300 um and 450 x 450 um) whose filler had been replaced by 6,064 decap
+cells. Run r6 was routed and checked without them in any case.
+
+The chip must therefore supply the decoupling for the block on its own grid,
+near the block, sized by the chip team. As a starting point, the block draws
+34.8 mW at the typical corner on the 48-row workload (run r6, sign-off, power
+group), which is an average current of 29 mA at 1.2 V and a charge of about
+0.25 nC per core clock cycle. The clock network accounts for 13.3 mW of it.
+
+Density and fill
+----------------
+
+The block carries no fill shapes on any layer, and the DRC decks run in
+sign-off did not check density. Fill and the density rules over the block's
+area are left to the chip. The decks and LVS also treated the ten SRAM macros
+as black boxes, so their interiors were not checked at block level.
+
+SRAM fast corner
+----------------
+
+The kit characterizes the SRAMs' fast Liberty at 1.32 V and -55 C, while the
+block's fast corner is 1.32 V and -40 C. Sign-off reads that model for the
+fast corner, so every fast-corner figure at an SRAM pin is an estimate. The
+block's worst hold, +0.0145 ns at row bank 1's ``A_ADDR[3]`` (run r6), is one
+of them. The fast Liberty view below rests on the same model, the only fast
+one the kit provides for these macros.
+
+Port budgets
+------------
+
+The block is timed against the following port budgets, counted from the mean
+clock arrival given under Clocks:
 
 .. list-table::
    :header-rows: 1
@@ -509,5 +712,46 @@ The block is timed against the following port budgets:
    * - Other inputs and outputs
      - Driven by an ``sg13g2_buf_2``, 10 fF load
 
-The Makefile builds the hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC) from the signed-off database.
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final database in ``build/skc/``,
+which holds run r6, into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``build/handoff/skc.gds``
+     - Layout of the block with the ten SRAM macros merged in
+   * - LEF
+     - ``build/handoff/skc.lef``
+     - Abstract with the outline, the signal pins and the TopMetal1 supply pins
+   * - Liberty, slow
+     - ``build/handoff/skc.slow_1p08V_125C.lib``
+     - Timing model at 1.08 V and 125 C
+   * - Liberty, fast
+     - ``build/handoff/skc.fast_1p32V_m40C.lib``
+     - Timing model at 1.32 V and -40 C, with the SRAMs' -55 C data
+   * - Verilog
+     - ``build/handoff/skc.v``
+     - Gate-level netlist without supply pins
+   * - Verilog with supplies
+     - ``build/handoff/skc.pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` on every cell and macro
+   * - SPEF, slow
+     - ``build/handoff/skc.slow_1p08V_125C.spef``
+     - Parasitics of the routes for the slow corner
+   * - SPEF, fast
+     - ``build/handoff/skc.fast_1p32V_m40C.spef``
+     - Parasitics of the routes for the fast corner
+   * - SDC, functional
+     - ``build/handoff/skc.func.sdc``
+     - Constraints of mode ``func``, sourcing no file from outside the folder
+   * - SDC, shift
+     - ``build/handoff/skc.shift.sdc``
+     - Constraints of mode ``shift``, sourcing no file from outside the folder

@@ -856,8 +856,10 @@ Pins
 the spatial island. The register port (``reg_*``, 85 pins including ``reg_clk``
 and ``reg_rst_n``) is placed on the north edge east of RB2, where about 550 um
 remain beyond the macro halo. ``clk`` and
-``scan_clk`` are placed at the southwest corner, and ``rst_n`` and the scan
-pins on the south and west edges near that corner.
+``scan_clk`` are placed on the south edge at the southwest corner, and
+``rst_n`` and the scan pins on the west edge near that corner. Every pin's
+edge, layer and position is in the pin order table
+(``constraints/ihp/skc_pin_order.csv``), which the floorplan script reads.
 
 Power and routing layers
 ------------------------
