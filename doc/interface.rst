@@ -712,6 +712,24 @@ clock arrival given under Clocks:
    * - Other inputs and outputs
      - Driven by an ``sg13g2_buf_2``, 10 fF load
 
+Pin order
+---------
+
+Every signal port has a fixed edge, layer and position, given in the pin
+order table ``constraints/ihp/skc_pin_order.csv``. The floorplan script places
+the pins from it, and the floorplan check holds the placed pins to it, so the
+table below is the layout's pin order. Positions are the centre of the pin
+along its edge, in um from the die's southwest corner (y on the west and east
+edges, x on the north and south edges), and the order counts from the south
+on the west and east edges and from the west on the north and south edges.
+Pins are 0.3 um wide and reach 1 um into the die. The supply pins are the
+TopMetal1 straps given under Supply.
+
+.. csv-table:: Pin order
+   :file: ../constraints/ihp/skc_pin_order.csv
+   :header-rows: 1
+   :widths: 30 15 15 15 25
+
 Hand-off views
 --------------
 
