@@ -112,3 +112,46 @@ rules through step by step. The design was fixed for each.
      - Medium
      - An error drops only the input frame in which it occurs. A frame whose 256 rows were all accepted always completes its flush.
      - ``+test=errors``
+
+The routed runs up to r6 were reviewed in the same way. Each finding below
+has the test or run that covers it.
+
+.. list-table:: Findings on the implementation
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Four mutants survived the bench: bit 2 of the frame drain count (10), the clock mux's ``clk1`` input stuck at 0 (12), the scan-mode reset bypass (16) and bit 27 of the keystone stride stuck at 0 (30). No run clocked the core from ``scan_clk`` or used a keystone scale that sets the stride's top bits.
+     - Medium
+     - Bench run ``+test=scan`` on ``scan_clk`` with the resets released in scan mode, and a mirrored keystone set (scale -1.0) in ``+test=clamps``. Mutant 10 is equivalent: from its load value of 17 it reaches 1 in the same cycle as the correct count and never again before a reload, so it stays listed as a survivor.
+     - Sign-off mutants group, 29 of 30 caught
+   * - I2
+     - The tree and global-route stages estimated wires at nominal capacitance, while sign-off reads the slow corner at 1.12 times that, so repair before the route worked on figures about 0.3 ns too kind.
+     - Medium
+     - Every estimate from placement on reads the platform's wire rules per corner with sign-off's capacitance (``flow/ihp/parasitics.tcl``), and each stage prints its worst setup and hold.
+     - Run r7, the stage-by-stage table in ``runs/runs.rst``
+   * - I3
+     - The clock check read a skew of 0.52 to 0.56 ns while ``report_clock_skew`` printed 1.38 to 1.49 ns on the same databases.
+     - Low
+     - ``report_clock_skew``'s pair is a register and the clock pin of a clock gate its output enables, which lies above the gate's own tree. The limit applies to the arrival spread of the clock's register and SRAM pins.
+     - ``doc/checks.rst``, Skew figures; the clock check prints the pair
+   * - I4
+     - The layout picture showed mostly TopMetal1 straps, so macros, cells and the clock trunk could not be seen.
+     - Low
+     - Pictures drawn from the database: macros named, cells, trunk, and the tap regions in a second picture.
+     - ``make picture``
+   * - I5
+     - Run r6 was judged against the pending list of the run before it, so its verdict was FAIL for misses it had fixed.
+     - Low
+     - The closing run uses the pending list of its own commit, with no row under which nothing fails.
+     - Run r7's sign-off
+   * - I6
+     - A hold delay cell or weak buffer far from an SRAM drove the long wire into the macro pin, whose slew limit is 0.595 ns, and the last detailed route took kernel bank 1's ``A_DIN[35]`` 6 ps over it (r6).
+     - Medium
+     - A buffer at every SRAM address, data and enable pin that logic drives, with a don't-touch net to the pin, so that long wires end on a standard-cell input (``flow/ihp/sram_buffers.tcl``).
+     - Run r7, the ten worst SRAM pin slews in ``runs/runs.rst``
