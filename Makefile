@@ -119,6 +119,9 @@ picture: final
 	$(OPENROAD_PYTHON) scripts/layout_picture.py $(RESULTS)/final.odb runs/skc_layout.png $(if $(RUN),--run $(RUN))
 	$(OPENROAD_PYTHON) scripts/clock_picture.py $(RESULTS)/final.odb runs/skc_clock.png $(if $(RUN),--run $(RUN))
 
+# Hand-off views in build/handoff
+include flow/handoff.mk
+
 # sky130 reference netlist and its comparison with the IHP netlist
 sky130:
 	mkdir -p build/sky130

@@ -733,8 +733,9 @@ TopMetal1 straps given under Supply.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final database in ``build/skc/``,
-which holds run r6, into ``build/handoff/``.
+``make handoff`` builds the views from the final database in ``build/skc/``
+into ``build/handoff/`` and reads each one back with a tool (logs in
+``build/handoff/logs/``). A view that can't be read fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -744,32 +745,28 @@ which holds run r6, into ``build/handoff/``.
      - File
      - Content
    * - GDS
-     - ``build/handoff/skc.gds``
-     - Layout of the block with the ten SRAM macros merged in
+     - ``skc.gds``
+     - Layout of the block with the ten SRAM layouts merged in
    * - LEF
-     - ``build/handoff/skc.lef``
-     - Abstract with the outline, the signal pins and the TopMetal1 supply pins
-   * - Liberty, slow
-     - ``build/handoff/skc.slow_1p08V_125C.lib``
-     - Timing model at 1.08 V and 125 C
-   * - Liberty, fast
-     - ``build/handoff/skc.fast_1p32V_m40C.lib``
-     - Timing model at 1.32 V and -40 C, with the SRAMs' -55 C data
+     - ``skc.lef``
+     - Abstract with the outline, the signal pins on their edges and layers, the TopMetal1 supply pins, and obstructions on Metal1 to Metal5 and TopMetal1 with the pins cut out. Nothing on TopMetal2.
+   * - Liberty
+     - ``skc_slow.lib``, ``skc_fast.lib``
+     - Timing models of mode ``func`` at 1.08 V and 125 C, and at 1.32 V and -40 C (the SRAMs' -55 C data), written in a session per corner from the routed database with its extracted parasitics
    * - Verilog
-     - ``build/handoff/skc.v``
-     - Gate-level netlist without supply pins
-   * - Verilog with supplies
-     - ``build/handoff/skc.pg.v``
-     - The same netlist with ``VDD`` and ``VSS`` on every cell and macro
-   * - SPEF, slow
-     - ``build/handoff/skc.slow_1p08V_125C.spef``
-     - Parasitics of the routes for the slow corner
-   * - SPEF, fast
-     - ``build/handoff/skc.fast_1p32V_m40C.spef``
-     - Parasitics of the routes for the fast corner
-   * - SDC, functional
-     - ``build/handoff/skc.func.sdc``
-     - Constraints of mode ``func``, sourcing no file from outside the folder
-   * - SDC, shift
-     - ``build/handoff/skc.shift.sdc``
-     - Constraints of mode ``shift``, sourcing no file from outside the folder
+     - ``skc.v``, ``skc_pwr.v``
+     - Gate-level netlist without and with supply pins
+   * - SPEF
+     - ``skc_slow.spef``, ``skc_fast.spef``
+     - Parasitics extracted as sign-off extracts them, with the slow and fast corners' capacitance
+   * - SDC
+     - ``skc_func_slow.sdc``, ``skc_func_fast.sdc``, ``skc_shift_slow.sdc``, ``skc_shift_fast.sdc``
+     - Constraints of each mode and corner that need no file of an installed tool. The port budgets that the project's SDC computes from the mean clock arrival are written out as numbers, with a comment naming the database and run they come from.
+
+The models carry the block's own timing without the 5% OCV and the clock
+uncertainty, which the chip applies in its own analysis. Each model's port
+arcs were compared with the block's timing of the same ports; the
+comparison is in ``build/handoff/skc_model_check.txt`` and in the run record.
+Each clock-to-output arc gives the latest arrival only, so a hold check at the
+chip that uses it is optimistic by the spread between the block's earliest and
+latest clock-to-output (up to 0.19 ns at the slow corner in run r6).
