@@ -467,8 +467,8 @@ Integration notes
 =================
 
 The block is handed to the chip as one hard macro. The figures below come from
-run r6, the latest routed database, which is not yet signed off because one
-slew pin is still open. Each figure names the check that measured it.
+run r7, the signed-off database of release 1.0. Each figure names the check
+that measured it.
 
 Clocks
 ------
@@ -480,26 +480,30 @@ the north edge at 1,551.84 um. Inside the block ``clk`` goes through the clock
 mux to a hand-placed trunk and the tap regions described in the design
 specification, section Clock tree.
 
-.. list-table:: Insertion of ``clk`` from its pin, slow corner (run r6, ``scripts/clock_report.tcl``)
+.. list-table:: Insertion of ``clk`` from its pin, slow corner (run r7, ``scripts/clock_report.tcl``)
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Routes extracted at nominal capacitance
+     - Sign-off's slow SPEF
    * - Latest sink
-     - 2.799 ns
+     - 2.882 ns
+     - 2.907 ns
    * - Earliest sink
-     - 2.256 ns
+     - 2.292 ns
+     - 2.336 ns
    * - Mean over 3,887 sinks (registers and SRAM clock pins)
-     - 2.486 ns
+     - 2.570 ns
+     - 2.605 ns
    * - Spread between latest and earliest
-     - 0.543 ns
+     - 0.590 ns
+     - 0.571 ns
 
-These are late arrivals with the 5% derate of the constraints, on parasitics
-extracted from the routes at the kit's nominal capacitance. Sign-off takes
+These are late arrivals with the 5% derate of the constraints. Sign-off takes
 the mean arrival at the registers as the reference for the port budgets
 listed below, and gives it per clock and corner:
 
-.. list-table:: Mean clock arrival at the registers (run r6, sign-off, clocks group)
+.. list-table:: Mean clock arrival at the registers (run r7, sign-off, clocks group)
    :header-rows: 1
 
    * - Clock (mode)
@@ -507,23 +511,23 @@ listed below, and gives it per clock and corner:
      - Typical
      - Fast
    * - ``clk`` (func)
-     - 2.399 ns
-     - 1.532 ns
-     - 1.048 ns
+     - 2.480 ns
+     - 1.582 ns
+     - 1.083 ns
    * - ``reg_clk`` (func)
-     - 0.643 ns
-     - 0.413 ns
-     - 0.280 ns
+     - 0.639 ns
+     - 0.412 ns
+     - 0.279 ns
    * - ``scan_clk`` (shift)
-     - 2.475 ns
-     - 1.574 ns
-     - 1.074 ns
+     - 2.553 ns
+     - 1.626 ns
+     - 1.113 ns
 
 The chip's clock tree must treat the block's ``clk`` pin as a sink that
 already carries this insertion. The input and output budgets count from the
 mean arrival inside the block, so the chip has to deliver the edge to the
 ``clk`` pin earlier than to the deserializer and framer registers by about
-2.4 ns at the slow corner and 1.05 ns at the fast corner. The same holds for
+2.5 ns at the slow corner and 1.1 ns at the fast corner. The same holds for
 ``reg_clk`` against the register master, with the smaller figures of its
 short tree. The delay of the chip's own tree up to the pin comes on top of the
 block's 3.0 ns limit, which is counted from the pin.
@@ -549,7 +553,7 @@ In functional operation ``scan_mode`` and ``scan_en`` are held at 0. The flow
 stitches the eight chains by location, seven on the core tree and one on the
 register-port tree, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains (run r6)
+.. list-table:: Scan chains (runs r6 and r7)
    :header-rows: 1
 
    * - Chain
@@ -568,12 +572,13 @@ register-port tree, and chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
      -
      - 3,969
 
-The lengths were counted on ``build/skc/final.odb`` by a short OpenDB query,
-not part of the repository, that follows each ``scan_out[i]`` back through
+The lengths were counted on r6's ``build/skc/final.odb`` by a short OpenDB
+query, not part of the repository, that follows each ``scan_out[i]`` back through
 the scan data pins (``SCD``) and the port buffers to ``scan_in[i]``. They
 agree with the trace of the project's scan shift check on the same database
 (document Project checks, section Scan shift), which also shifted a pattern
-through all eight chains.
+through all eight chains, and with that check's lengths on r7 (554, 554,
+554, 554, 554, 554, 553 and 92).
 
 For shift the tester sets ``scan_mode`` and ``scan_en`` to 1 and clocks
 ``scan_clk`` at 40 ns (25 MHz). A full load takes 554 shifts, 22.2 us. Sign-off
@@ -626,7 +631,7 @@ drops of the levels add, so the limit is shared out between them. The block's
 share is 1.0%, and the chip's grid gets the other 2.0% from its supply down to
 the TopMetal2 straps.
 
-.. list-table:: Static drop at 1.2 V with the feed points above (run r6, sign-off, ir group)
+.. list-table:: Static drop at 1.2 V with the feed points above (run r7, sign-off, ir group)
    :header-rows: 1
 
    * - Rail
@@ -634,11 +639,11 @@ the TopMetal2 straps.
      - Block share
      - Chip share
    * - VDD
-     - 0.11% (1.35 mV)
+     - 0.107% (1.29 mV)
      - 1.0% (12 mV)
      - 2.0% (24 mV)
    * - VSS
-     - 0.09% (1.05 mV)
+     - 0.083% (0.99 mV)
      - 1.0% (12 mV)
      - 2.0% (24 mV)
 
@@ -664,13 +669,13 @@ Note that this conflict has not been reproduced. The deck's rules gave no
 M1.b marker on ``sg13g2_decap_4`` and ``sg13g2_decap_8`` abutted to every cell
 of the library in both row orientations, nor on two windows of r6's layout
 (300 x 300 um and 450 x 450 um) whose filler had been replaced by 6,064 decap
-cells. Run r6 was routed and checked without them in any case.
+cells. Runs r6 and r7 were routed and checked without them in any case.
 
 The chip must therefore supply the decoupling for the block on its own grid,
 near the block, sized by the chip team. As a starting point, the block draws
-34.8 mW at the typical corner on the 48-row workload (run r6, sign-off, power
+35.0 mW at the typical corner on the 48-row workload (run r7, sign-off, power
 group), which is an average current of 29 mA at 1.2 V and a charge of about
-0.25 nC per core clock cycle. The clock network accounts for 13.3 mW of it.
+0.25 nC per core clock cycle. The clock network accounts for 13.4 mW of it.
 
 Density and fill
 ----------------
@@ -685,10 +690,9 @@ SRAM fast corner
 
 The kit characterizes the SRAMs' fast Liberty at 1.32 V and -55 C, while the
 block's fast corner is 1.32 V and -40 C. Sign-off reads that model for the
-fast corner, so every fast-corner figure at an SRAM pin is an estimate. The
-block's worst hold, +0.0145 ns at row bank 1's ``A_ADDR[3]`` (run r6), is one
-of them. The fast Liberty view below rests on the same model, the only fast
-one the kit provides for these macros.
+fast corner, so every fast-corner figure at an SRAM pin, the hold of its
+inputs among them, is an estimate. The fast Liberty view rests on the same
+model, the only fast one the kit provides for these macros.
 
 Port budgets
 ------------
@@ -769,4 +773,4 @@ arcs were compared with the block's timing of the same ports; the
 comparison is in ``build/handoff/skc_model_check.txt`` and in the run record.
 Each clock-to-output arc gives the latest arrival only, so a hold check at the
 chip that uses it is optimistic by the spread between the block's earliest and
-latest clock-to-output (up to 0.19 ns at the slow corner in run r6).
+latest clock-to-output (up to 0.18 ns at the slow corner in run r7).

@@ -149,6 +149,30 @@ and the first ECO's trial on r4's routed database (6 threads).
      - 0
      - 0 (router, routing check, decks)
      - 716,637 (50,890 cells)
+   * - p4
+     - Placement with sign-off's corner capacitance and a buffer at every driven SRAM input (``make signoff`` on 82b034d, clean clone)
+     - +0.175 (worst of both corners)
+     - 0.000
+     - -0.295 (ideal clocks)
+     - 0
+     -
+     -
+   * - c6
+     - Tree of r6's flow on p4, corner capacitance (same run)
+     - +0.137 (minimum period 8.38)
+     - 0.000
+     - +0.094 (327 hold buffers)
+     -
+     -
+     -
+   * - r7
+     - Route, ECO and final on c6, then the whole sign-off, own checks and sky130 comparison (same run)
+     - +0.231
+     - 0.000
+     - +0.0132 (fast, shift)
+     - 0
+     - 0 (router, routing check, decks)
+     - 721,672 (51,433 cells)
 
 What each run was built from: s1 is the RTL of ca2a857 with the reach set to
 12 by the flow; s2, p1, c1, c2 and r1 use the RTL of ca2a857 and the flow
@@ -159,9 +183,10 @@ of 021b455 build the same stages), and r3's sign-off is ``make signoff`` on
 021b455; c4 and r4 are ``make final`` on 575b1dd, started from p3 in a build
 folder of their own while r3's sign-off ran; c5 and r5 are ``make route``
 and ``make final`` on 460818c, from p3; r6 reruns the eco and final stages
-with the flow of ef9d560 on c5's route. The layout picture,
-``skc_layout.png``, is r6 (Metal3 to TopMetal1), drawn by
-``scripts/layout_picture.py``. The trunk's layers (Metal5 and Metal4
+with the flow of ef9d560 on c5's route; p4, c6 and r7 are one ``make
+signoff`` in a clean clone with an empty build folder (see r7 below). The
+pictures ``skc_layout.png`` and ``skc_clock.png`` are r7, drawn from its
+final database by ``make picture``. The trunk's layers (Metal5 and Metal4
 lengths of each trunk net) were read from r5's and r6's routed wires by a
 short OpenDB query that is not part of the repository.
 
@@ -482,6 +507,171 @@ netlist's 25,088 workload beats equalled r6's final netlist's, with all ten
 bench runs passing on it (``runs/r6_compare_sky130.txt``). `make signoff`
 exited 1, from the sign-off verdict.
 
+r7: the closing run
+-------------------
+
+r7 is one ``make signoff`` with an empty build folder, in a clean clone, on
+2026-12-23 from 15:39 to 19:48 UTC at 8 threads. The flow stages ran as
+``make final`` on 433da14 (synthesis to final database, 15:39 to 17:42 UTC); the clone was then moved on to 82b034d, whose
+changes after 433da14 touch the bench, the documents, the hand-off target and
+the pending list but no input of a flow stage, and ``make signoff
+SIGNOFF_CORES=8`` ran from there. It ran synthesis again (``design.json``
+had a new bench run), got the same netlist to the byte, and found every later
+stage's inputs unchanged, so the sign-off, the own checks and the comparison
+judged the database that ``make final`` had built. The same database went
+through ``signoff run --release`` beside it (``runs/r7_release.txt``).
+
+Three changes to the flow came before it, each against a finding on r6.
+
+SRAM input slew. In r6 a ``sg13g2_buf_1`` 289 um away drove kernel bank 1's
+``A_DIN[35]``, and the ECO's detailed route took it 6 ps over the pin's
+0.595 ns limit, after the ECO's repair had it inside. The ECO buffered only
+pins that were already over their limit before the re-route, so any pin near
+its limit could cross it afterwards. The class is fixed at placement
+(``flow/ihp/sram_buffers.tcl``): every SRAM address, data and enable input
+that logic drives gets its own ``sg13g2_buf_2`` at the pin, and the net from
+that buffer to the pin is marked don't-touch. Repair then inserts its
+buffers and hold delay cells ahead of that buffer, and the long wires end on
+a standard-cell input, whose limit is 2.5 ns. In r7 all 500 such pins are
+driven by their own ``sg13g2_buf_2`` on a net with no other load, 54 um from
+the pin on average and 76 um at most (the macro halo is 40 um), so the
+router can lengthen none of them by much, and the wire it routes again in
+the ECO is the long one ahead of the buffer. The ten worst SRAM pin slews at
+the slow corner, read by OpenSTA on each run's final database with
+sign-off's slow SPEF (limit 0.5952 ns at every pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - r6 pin
+     - Slew
+     - r7 pin
+     - Slew
+   * - kernel[1] ``A_DIN[35]``
+     - 0.6013
+     - kernel[3] ``A_MEN``
+     - 0.1569
+   * - kernel[0] ``A_DIN[26]``
+     - 0.5628
+     - kernel[3] ``A_DIN[25]``
+     - 0.1354
+   * - row bank 4 ``A_WEN``
+     - 0.5546
+     - kernel[2] ``A_DIN[25]``
+     - 0.1341
+   * - kernel[3] ``A_MEN``
+     - 0.5462
+     - kernel[3] ``A_ADDR[5]``
+     - 0.1340
+   * - kernel[2] ``A_ADDR[1]``
+     - 0.5350
+     - kernel[3] ``A_DIN[24]``
+     - 0.1331
+   * - kernel[1] ``A_DIN[6]``
+     - 0.5179
+     - kernel[2] ``A_DIN[17]``
+     - 0.1274
+   * - kernel[0] ``A_DIN[23]``
+     - 0.5157
+     - kernel[2] ``A_DIN[9]``
+     - 0.1263
+   * - kernel[1] ``A_ADDR[2]``
+     - 0.5070
+     - kernel[2] ``A_DIN[24]``
+     - 0.1257
+   * - kernel[1] ``A_DIN[38]``
+     - 0.5064
+     - kernel[3] ``A_DIN[17]``
+     - 0.1236
+   * - kernel[1] ``A_DIN[40]``
+     - 0.5044
+     - kernel[3] ``A_DIN[31]``
+     - 0.1235
+
+Estimate correlation. The platform's wire rules are nominal, while sign-off
+extracts the slow corner at 1.12 and the fast corner at 0.88 times the
+nominal capacitance. ``flow/ihp/parasitics.tcl`` now reads the platform's
+rules once per corner with those factors, for every estimate from placement
+on (ORFS's ``LAYER_PARASITICS_FILE``), and each stage prints its worst setup
+and hold slack (``flow/ihp/stage_timing.tcl``). On r6's placed database the
+slow setup estimate moved from +0.320 to -0.010 ns with the change alone.
+Worst slack over both corners, in ns, at each stage of r7 and, for the route,
+of r6's route c5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup
+     - Hold
+   * - Placed (p4)
+     - Placement estimate
+     - +0.175
+     - -0.295 (ideal clocks)
+   * - Tree, after repair (c6)
+     - Placement estimate
+     - +0.137
+     - +0.094
+   * - Global route, after repair
+     - Global-route estimate
+     - +0.100 (c5, nominal: +0.130)
+     - +0.100
+   * - Routed, before the ECO
+     - Extraction, corner capacitance
+     - +0.124 (c5: -0.032)
+     - +0.064 (c5: +0.013)
+   * - Final, sign-off
+     - Sign-off's extraction
+     - +0.231 (r6: +0.143)
+     - +0.0132 (r6: +0.0145)
+
+The route now gains 24 ps on the global-route estimate where c5 lost
+162 ps, so the repair before the route works on figures close to those it
+is judged by. The ECO found no setup or hold miss and repaired to its margins of 0.2 and
+0.08 ns (3 cells resized, 2 hold buffers), added 7 buffers in electrical
+repair and 3 more beside drivers still over the slew limit (all on product
+nets of one multiplier in ``spatial[0]``), and ORFS's detailed route ended
+with 0 violations.
+
+Pending list. r6 was judged against the previous commit's list. r7's
+sign-off ran with the list of its own commit, which is empty: a probe of the
+slack, electrical, parasitics and clocks groups on r7 before it showed the
+slew row with nothing under it, and the row was taken out.
+
+The whole sign-off (``runs/r7_signoff.txt``, 8 cores, 84 minutes, the DRC
+group last at 4,946 s) gave SIGNOFF PASS with 29 groups passed, among them
+routing, the DRC decks (0 markers; density not checked), LVS, gate-level
+simulation, mutants (29 of 30), equivalence, IR drop and power. The release run gave
+SIGNOFF PASS as well, with 30 groups passed (its DRC group leaves out the
+kit's extra rules, which a release of over 10,000 cells does not run).
+
+.. code-block:: text
+
+   setup +0.2314 ns (func, slow), hold +0.0132 ns (shift, fast); func hold +0.090 ns (fast)
+   slew, capacitance, fanout: 0 pins over at every corner and mode
+   IR drop 0.107% (1.29 mV, VDD), 0.083% (VSS); power 35.0 mW (typical, workload)
+   clock insertion max 2.882 ns, arrival spread 0.590 ns (own clock check, nominal extraction)
+   clock insertion max 2.907 ns, arrival spread 0.571 ns (same script, sign-off's slow SPEF)
+   utilization 56.57% at the floorplan, 61.03% routed; 51,433 placed cells
+
+The own checks passed (``runs/r7_own_checks.txt``; the eight chains hold
+554, 554, 554, 554, 554, 554, 553 and 92 flops), and the sky130 netlist's
+25,088 workload beats equalled r7's final netlist's, with all eleven bench
+runs passing on it (``runs/r7_compare_sky130.txt``). ``make signoff`` took
+107 minutes and exited 0. The clock's arrival spread rose from 0.543 ns in r6
+to 0.590 ns by the own check, 10 ps inside the limit; the check extracts the
+routes at nominal capacitance, and with sign-off's slow SPEF the same script
+reads 0.571 ns.
+
+What stayed near a limit: the worst slew at the slow corner is a multiplier
+product bit, ``u_datapath/spatial[0].u_mac/product[3][2]$_DFF_P_/D``, at
+2.506 ns against 2.507 ns. The ECO's repair reaches such a net from a gate
+that has no stronger size by a buffer beside the driver, and the detailed
+route that follows can move it by a few ps, as it moved the SRAM pin in r6.
+The hand-off views were built from r7's database by ``make handoff``, and
+every view read back (``runs/r7_handoff.txt``).
+
 Post-route hold ECO: tried on r2's routed database, not taken
 -------------------------------------------------------------
 
@@ -502,11 +692,16 @@ guides, and (from r6) leaves the detailed route to ORFS's own step.
 What was not run
 ----------------
 
-r6 is the only run of this commit's flow with the whole sign-off, the own
-checks and the comparison. r5's sign-off was ended after its RTL match group
-(no DRC decks, and no own checks or comparison on r5). The trials of the ECO
-on r4's routed database (the first version, in a folder of its own) were
-judged by ``signoff run --only parasitics,slack,electrical,clocks`` only.
+r7 is the only run of the current flow, and it ran everything: the flow
+from an empty build folder, the whole sign-off, the release run, the own
+checks, the sky130 comparison and ``make handoff``. Not run on r7: the
+decks' density rules (sign-off does not run them; fill is left to the chip),
+a dynamic IR-drop analysis, and any timing of the hand-off views at a chip
+level. r6 also had the whole sign-off, own checks and comparison. r5's
+sign-off was ended after its RTL match group (no DRC decks, and no own
+checks or comparison on r5). The trials of the ECO on r4's routed database
+(the first version, in a folder of its own) were judged by ``signoff run
+--only parasitics,slack,electrical,clocks`` only.
 
 r3's whole sign-off ran through ``make signoff`` (80 minutes at 8 cores),
 followed by the own checks (all PASS, clock 2.622 and 0.555 ns,

@@ -9,130 +9,122 @@ repository holds the IHP SG13G2 implementation at 117.5 MHz (8.51 ns), one
 flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 105 MHz whose output must match it beat for beat.
 
-![Routed layout of skc, Metal3 to TopMetal1 (run r6)](runs/skc_layout.png)
+![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r7)](runs/skc_layout.png)
 
-The block is **not signed off**. The latest routed database (run r6) meets
-setup, hold, reset removal, capacitance, fanout and the clock insertion and
-skew targets, and misses the slew limit by 6 ps at one SRAM data pin. That
-miss is listed in `signoff/pending`.
+The block is **signed off** on run r7: one `make signoff` from an empty build
+folder gave SIGNOFF PASS for `skc`, the project's own checks passed and the
+sky130 netlist's output matched the IHP netlist's beat for beat. Release 1.0
+is that commit and database (below).
+
+A second picture shows the clock tree: the trunk, the taps and the eight tap
+regions ([runs/skc_clock.png](runs/skc_clock.png)).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run | Commit built |
-|---|---|---|---|---|
-| Core clock, slow corner | 8.51 ns, setup met | +0.143 ns WNS, met | r6 sign-off | ef9d560 |
-| Hold, slow and fast corners | met | +0.0145 ns worst; shift-mode reset removal met | r6 sign-off | ef9d560 |
-| Clock insertion from the pin | at most 3.0 ns | 2.799 ns | r6, `scripts/clock_report.tcl` | ef9d560 |
-| Clock skew | at most 0.6 ns | 0.543 ns (arrival spread) | r6, `scripts/clock_report.tcl` | ef9d560 |
-| Slew, capacitance, fanout | Liberty's limits | 1 pin 6 ps over its slew limit (kernel bank 1's A_DIN[35], 0.601 ns against 0.595 ns); capacitance and fanout met | r6 sign-off | ef9d560 |
-| Throughput, cycles a band row | at most 520 | 512 | bench, `+test=workload`, r6 sign-off | ef9d560 |
-| Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench, `+test=workload`, r6 sign-off | ef9d560 |
-| Placed standard cells | about 31,000 (ceiling 62,000) | 48,536 at R = 8 (50,890 routed) | p3, r6 | 184b831, ef9d560 |
-| Starting utilization | 53% | 53.0% by netlist, 56.6% with scan flops, 60.83% routed | p3, r6, `scripts/utilization.tcl` | 184b831, ef9d560 |
-| Global route overflow | none | 0 | r6 | ef9d560 |
-| Detailed route violations, DRC, LVS | none | 0 (router); routing check PASS; DRC decks 0 markers (density not checked); LVS clean | r6 sign-off | ef9d560 |
-| Static IR drop | at most 3% per rail | 0.11% (1.35 mV, VDD; VSS 0.09%) | r6 sign-off | ef9d560 |
-| sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all ten bench runs pass on the sky130 netlist | r6 final netlist, `scripts/compare_sky130.sh` | ef9d560, 7162b07 |
-| Power, 48-row workload | none set | 34.8 mW at the typical corner | r6 sign-off | ef9d560 |
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 8.51 ns, setup met | +0.231 ns worst slack | r7 sign-off |
+| Hold, slow and fast corners | met | +0.0132 ns worst (shift, fast); functional +0.090 ns (fast) | r7 sign-off |
+| Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` |
+| Clock skew | at most 0.6 ns | 0.590 ns (0.571 ns with sign-off's slow SPEF) (arrival spread; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off |
+| Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off |
+| Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off |
+| Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off |
+| Outline and utilization | 1.6:1 at 53% at the start; die at most 2,571,430 um2 | 2,571,429 um2; 53.0% by netlist, 56.6% placed with scan flops, 61.03% routed | r7 sign-off, `scripts/utilization.tcl` |
+| Global route overflow | none | 0 | r7 |
+| Detailed route violations, DRC, LVS | none | 0 (router); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r7 sign-off |
+| Static IR drop | at most 3% per rail (1.0% is the block's share) | 0.107% (1.29 mV, VDD); 0.083% (VSS) | r7 sign-off |
+| Power, 48-row workload | none set | 35.0 mW at the typical corner | r7 sign-off |
+| sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` |
+| sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 |
 
-"Commit built" is the commit whose RTL and flow produced the run. Run r6 is
-the flow of ef9d560 in one build folder: the stages up to `route` as built
-by `make route` on 460818c (their inputs are the same in ef9d560), then
-`make eco` and `make final`, then `make signoff`, which found every stage
-unchanged and ran the whole sign-off with `--record`, the own checks and
-the sky130 comparison (ef9d560 was committed while these ran; no file that
-they read changed).
-Placement is p3 (`make place` on 184b831; the placement stage has not changed
-since). The bench figures are the same in every run since ca2a857, whose
-RTL is frozen. The sky130 netlist is `flow/sky130/synth.tcl` of 7162b07.
-The block is one flat level, so its sign-off timing is its flat timing. Run
-records and report excerpts are in `runs/`.
+Every figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+threads: a clean clone with an empty build folder, where `make final` on
+433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
+82b034d, which changes no input of a flow stage, found them unchanged and ran
+the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). Its sign-off figures are recorded in `runs/signoff.csv`,
+and run records and report excerpts are in `runs/`. The block is one flat
+level, so its sign-off timing is its flat timing.
 
-## Status
+## Closed and open
 
-Closed, as of this commit:
+The block is **signed off** on run r7: one `make signoff` from an empty build
+folder gave SIGNOFF PASS for `skc`, the project's own checks passed and the
+sky130 netlist's output matched the IHP netlist's beat for beat. Release 1.0
+is that commit and database (below).
 
-- Specification, interface and review table (`doc/`), reference model and
-  generated cases.
-- RTL at R = 8, frozen, and the testbench: ten runs pass; coverage and
-  mutants pass in sign-off, and coverage runs in CI.
-- Constraints by mode and the IHP flow from synthesis to GDS as `make`
-  stages, with no routing overflow or router violations.
-- The clock tree of the plan: a hand-placed sg13g2_buf_16 trunk from the
-  clock mux to two taps in each of eight regions, on Metal5 east-west and
-  Metal4 north-south with a rule of double width and spacing, every clock
-  gate cloned per region, the SRAM clock pins on their region's register
-  tree, no tree buffer over a fanout of 8, and balancing by script
-  (`doc/plan.rst`, Clock tree). Insertion and skew are met (r3 to r6).
-- Scan: eight chains by location with a buffer at every scan port, shift
-  timing and port skew met.
-- A post-route ECO stage (`flow/ihp/eco.tcl`, `make eco`): repair against
-  parasitics extracted from the routes at sign-off's corner capacitance, then
-  ORFS's detailed route again. It closed setup, hold, reset removal and
-  capacitance in r6.
-- In the whole sign-off run of r6: bench, gate-level simulation, coverage,
-  mutants, equivalence, RTL match, crossings, structure, grid, IR drop,
-  antennas, placement, routing, power, macros, constraints, corners,
-  parasitics, clocks, LVS and the DRC decks (density is not checked by the
-  decks), 27 groups. Its verdict is FAIL on slack and electrical only
-  because of pending rows of the previous list for misses it had fixed; with
-  the list of this commit, slack passes and electrical is OPEN on the one
-  slew pin (`runs/r6_signoff.txt`, last lines).
-- The project's own checks for scan shift, unknown values after reset,
-  utilization and the clock.
-- The sky130 reference netlist, which passes the bench and matches the routed
-  IHP netlist on the workload.
+A second picture shows the clock tree: the trunk, the taps and the eight tap
+regions ([runs/skc_clock.png](runs/skc_clock.png))._LISTS
 
-Open, each in `signoff/pending` with its figure:
+## Hand-off views
 
-- Slew at kernel bank 1's A_DIN[35], 6 ps over its limit at the slow corner
-  after the ECO's detailed route (run r6).
+`make handoff` builds the views for the chip from the final database into
+`build/handoff/` and reads each one back with a tool, which fails the target
+on a view that can't be read. The list, with the integration notes that go
+with it (clock entry and insertion, resets, scan, supply straps, IR-drop
+share, decoupling, density), is in `doc/interface.rst`, Integration notes.
+The pin order is `constraints/ihp/skc_pin_order.csv`, which the floorplan
+script places the pins from.
 
-Not as the plan asked (`doc/plan.rst`, Clock tree, As built):
+| View | Files in `build/handoff/` |
+|---|---|
+| GDS with the SRAM layouts merged | `skc.gds` |
+| LEF abstract (signal pins on Metal2/Metal3, TopMetal1 supplies, no TopMetal2) | `skc.lef` |
+| Liberty timing models, slow and fast, one session a corner | `skc_slow.lib`, `skc_fast.lib` |
+| Verilog netlist, without and with supply pins | `skc.v`, `skc_pwr.v` |
+| SPEF at the slow and fast corners, as sign-off extracts | `skc_slow.spef`, `skc_fast.spef` |
+| Stand-alone SDC by mode and corner, budgets as numbers | `skc_func_slow.sdc`, `skc_func_fast.sdc`, `skc_shift_slow.sdc`, `skc_shift_fast.sdc` |
 
-- Trunk buffers stand up to 700 um apart rather than about 400 um.
-- Large clock gates are cloned per region and also cut into parts of at
-  most 64 sinks, so a region may hold more than one copy of a gate, where
-  the plan asked for one datapath gate per tap region.
-- The tree and global-route stages estimate wires at the kit's nominal
-  capacitance, while sign-off's slow corner reads 1.12 times that; only the
-  ECO stage times with sign-off's corner capacitance.
+On r7 the target took 12.5 minutes at one thread and every read-back passed;
+the models' port arcs equal the block's own timing without OCV and clock
+uncertainty (`runs/r7_handoff.txt`).
 
-## RTL freeze
+## Release 1.0
 
-The RTL is frozen at the RTL of ca2a857 (`rtl/`, `design.json`, reach R = 8),
-which every run since p2 was built from. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. The clock,
-hold and electrical work after the freeze is in the flow (`flow/ihp/`), not in
-the RTL. Coverage (`signoff run --only coverage`, at least 90% of lines and
-of branches) runs in CI from the freeze on.
-
-The outline comes from the frozen netlist: 526,758 um2 of standard cells
-(synthesis without ABC's buffers) and 761,720 um2 of macros at 53% of the core,
-a 1.6:1 rectangle with the long side east-west (`flow/ihp/config.mk`, stage
-floorplan): core 1,972.32 x 1,232.28 um, die 2,012.64 x 1,277.64 um,
-2.571 mm2.
+Release 1.0 is commit 82b034d, tagged `v1.0`: the commit whose clean
+`make signoff` gave run r7. `signoff run signoff/skc.toml --release` on r7's
+database gave SIGNOFF PASS (`runs/r7_release.txt`), as did the recorded
+sign-off run (`runs/r7_signoff.txt`). The sky130 comparison ran on the same
+final netlist (`runs/r7_compare_sky130.txt`).
 
 ## Building
 
 The tools the project needs are the `signoff` command (the sign-off, installed
-on the machine), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys
-with `read_slang`, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 and
-sky130 kits in `$PDK_ROOT`. `build/` is a plain folder or a link to one; every
-stage restarts when the content of its inputs changes.
+on the machine; only its SIGNOFF PASS counts as signed off), OpenROAD with
+OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5,
+Icarus Verilog, KLayout and the IHP SG13G2 and sky130 kits in `$PDK_ROOT`.
+`build/` is a plain folder or a link to one; every stage restarts when the
+content of its inputs changes.
 
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: `make ci` |
 | `make ci` | `signoff run signoff/skc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its self-test |
 | `make place`, `make route`, `make eco`, `make final` | The IHP flow to placement, to the routed database, to the ECO's repaired and re-routed database, or to the final database and GDS in `build/skc/` |
+| `make handoff` | The hand-off views in `build/handoff/`, each read back |
+| `make picture RUN=name` | The layout and clock tree pictures in `runs/` |
 | `make sky130` | The sky130 reference netlist and its timing at 105 MHz |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole `signoff run` (with `--record` into `runs/signoff.csv`, `SIGNOFF_CORES` cores, 8 by default) and the project's own checks (`doc/checks.rst`) |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole `signoff run` (with `--record` into `runs/signoff.csv`, `SIGNOFF_CORES` cores, 8 by default), the project's own checks (`doc/checks.rst`) and the sky130 comparison |
 | `python3 model/gen_cases.py` | Regenerates the test cases in `tests/cases/` from the reference model |
+
+## RTL freeze
+
+The RTL is frozen at the RTL of ca2a857 (`rtl/`, reach R = 8), which every
+run since p2 was built from. From here an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The clock, hold and
+electrical work after the freeze is in the flow (`flow/ihp/`), not in the RTL.
+
+The outline comes from the frozen netlist: 526,758 um2 of standard cells
+(synthesis without ABC's buffers) and 761,720 um2 of macros at 53% of the core,
+a 1.6:1 rectangle with the long side east-west (`flow/ihp/config.mk`, stage
+floorplan): core 1,972.32 x 1,232.28 um, die 2,012.64 x 1,277.64 um,
+2.571 mm2. The die area is one of the locked limits.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking
-- `doc/interface.rst`: ports, registers, handshakes and integration notes
+- `doc/interface.rst`: ports, registers, handshakes, pin order and integration notes
 - `doc/design_review.rst`: the review table
 - `doc/checks.rst`: the project's own checks
+- `runs/runs.rst`: the table of runs and their records
