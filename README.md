@@ -21,41 +21,76 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner | 8.51 ns, setup met | +0.231 ns worst slack | r7 sign-off |
-| Hold, slow and fast corners | met | +0.0132 ns worst (shift, fast); functional +0.090 ns (fast) | r7 sign-off |
-| Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` |
-| Clock skew | at most 0.6 ns | 0.590 ns (0.571 ns with sign-off's slow SPEF) (arrival spread; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off |
-| Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off |
-| Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off |
-| Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off |
-| Outline and utilization | 1.6:1 at 53% at the start; die at most 2,571,430 um2 | 2,571,429 um2; 53.0% by netlist, 56.6% placed with scan flops, 61.03% routed | r7 sign-off, `scripts/utilization.tcl` |
-| Global route overflow | none | 0 | r7 |
-| Detailed route violations, DRC, LVS | none | 0 (router); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r7 sign-off |
-| Static IR drop | at most 3% per rail (1.0% is the block's share) | 0.107% (1.29 mV, VDD); 0.083% (VSS) | r7 sign-off |
-| Power, 48-row workload | none set | 35.0 mW at the typical corner | r7 sign-off |
-| sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` |
-| sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 |
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, slow corner | 8.51 ns, setup met | +0.231 ns worst slack | r7 sign-off | 82b034d (v1.0) |
+| Hold, slow and fast corners | met | +0.0132 ns worst (shift, fast); functional +0.090 ns (fast) | r7 sign-off | 82b034d (v1.0) |
+| Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
+| Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
+| Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
+| Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
+| Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
+| Outline and utilization | 1.6:1 at 53% at the start; die at most 2,571,430 um2 | 2,571,429 um2; 53.0% by netlist, 56.6% placed with scan flops, 61.03% routed | r7 sign-off, `scripts/utilization.tcl` | 82b034d (v1.0) |
+| Global route overflow | none | 0 | r7 | 82b034d (v1.0) |
+| Detailed route violations, DRC, LVS | none | 0 (router); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r7 sign-off | 82b034d (v1.0) |
+| Static IR drop | at most 3% per rail (1.0% is the block's share) | 0.107% (1.29 mV, VDD); 0.083% (VSS) | r7 sign-off | 82b034d (v1.0) |
+| Power, 48-row workload | none set | 35.0 mW at the typical corner | r7 sign-off | 82b034d (v1.0) |
+| sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
+| sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
 Every figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
-the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). Its sign-off figures are recorded in `runs/signoff.csv`,
-and run records and report excerpts are in `runs/`. The block is one flat
+the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). Its
+sign-off figures are recorded in `runs/signoff.csv`, and run records and
+report excerpts are in `runs/`. The block is one flat
 level, so its sign-off timing is its flat timing.
 
 ## Closed and open
 
-The block is **signed off** on run r7: one `make signoff` from an empty build
-folder gave SIGNOFF PASS for `skc`, the project's own checks passed and the
-sky130 netlist's output matched the IHP netlist's beat for beat. Release 1.0
-is that commit and database (below).
+Closed:
 
-A second picture shows the clock tree: the trunk, the taps and the eight tap
-regions ([runs/skc_clock.png](runs/skc_clock.png))._LISTS
+- Specification, interface and integration notes, review table (`doc/`),
+  reference model and generated cases.
+- RTL at R = 8, frozen, and the testbench: eleven runs pass on the RTL and
+  the netlists; coverage 99.5% of lines and 99.4% of branches; mutants 29 of
+  30 caught.
+- Constraints by mode and the IHP flow from synthesis to GDS as `make`
+  stages, every estimate from placement on at sign-off's corner capacitance,
+  a post-route ECO stage, and a buffer at every SRAM input that logic drives.
+- The clock tree of the plan: a hand-placed sg13g2_buf_16 trunk from the
+  clock mux to two taps in each of eight regions, on Metal5 east-west and
+  Metal4 north-south with a rule of double width and spacing, balancing by
+  script (`doc/plan.rst`, Clock tree).
+- Scan: eight chains by location, shifted through by the own scan check.
+- Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
+  three corners in both modes, electrical, routing, antennas, IR drop, LVS
+  and the DRC decks (`runs/r7_signoff.txt`), and the release run on the same
+  database (`runs/r7_release.txt`). The own checks passed
+  (`runs/r7_own_checks.txt`).
+- The hand-off views and the pin order.
+
+Open or known, none of them in `signoff/pending`, which is empty:
+
+- Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
+  every test. It is equivalent: from its load value the mutant count reaches
+  1 in the same cycle as the correct one and never again before a reload.
+- Two figures pass close to their limits: the clock's arrival spread,
+  0.590 ns against 0.6 ns by the own check's extraction (0.571 ns with
+  sign-off's SPEF), and the worst slew at the slow corner, a multiplier
+  product bit in `spatial[0]`, 1 ps inside its 2.507 ns limit.
+- The SRAM fast Liberty is characterized at -55 C against the -40 C corner,
+  so fast-corner figures at SRAM pins are estimates.
+- The decks did not check density; fill is left to the chip.
+
+Not as the plan asked (`doc/plan.rst`, Clock tree, As built):
+
+- Trunk buffers stand up to 700 um apart rather than about 400 um.
+- Large clock gates are cloned per region and also cut into parts of at
+  most 64 sinks, so a region may hold more than one copy of a gate, where
+  the plan asked for one datapath gate per tap region.
 
 ## Hand-off views
 
