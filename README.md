@@ -72,7 +72,7 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known, none of them in `signoff/pending`, which is empty:
+Open or known. None of them fails a check, so `signoff/pending` holds no row and was removed:
 
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
