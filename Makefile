@@ -91,18 +91,31 @@ route: cts
 	  $(ORFS) do-route; \
 	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/routed.odb)
 
-# Post-route ECO: repair against parasitics extracted from the routes
-# (flow/ihp/eco.tcl), then ORFS's detailed route and filler steps again
-ECO_INPUTS := $(RESULTS)/routed.odb $(SDC) $(addprefix flow/ihp/, sdc_strict.tcl eco.tcl)
+# Post-route ECO: rounds of check and repair against parasitics extracted
+# from the routes (flow/ihp/eco.tcl). A round that repairs leaves the guides
+# without wires, and ORFS's detailed route and filler steps route the block
+# again. The stage fails if a round's repair ran on a net without parasitics
+# (EST-0027), or if misses are left after the last round.
+ECO_INPUTS := $(RESULTS)/routed.odb $(SDC) scripts/check_eco_log.sh $(addprefix flow/ihp/, sdc_strict.tcl eco.tcl)
+ECO_ROUNDS := $(shell awk '$$2 == "SKC_ECO_ROUNDS" { print $$4 }' $(CONFIG))
+ECO_LOGS := $(WORK)/logs/ihp-sg13g2/skc/base
 
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),eco.odb, \
 	  cp $(RESULTS)/routed.odb $(FLOW_RESULTS)/5_eco_input.odb; \
 	  cp $(SDC) $(FLOW_RESULTS)/5_eco.sdc; \
-	  rm -f $(addprefix $(FLOW_RESULTS)/, 5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb 5_route.odb); \
-	  $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco; \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route; \
-	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/eco.odb)
+	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
+	      SKC_ECO_ROUND=$$round; \
+	    scripts/check_eco_log.sh $(ECO_LOGS)/5_4_eco_$$round.log; \
+	    [ "$$(cat $(FLOW_RESULTS)/5_eco_status)" = clean ] && break; \
+	    rm -f $(addprefix $(FLOW_RESULTS)/, 5_2_route.odb 5_3_fillcell.odb 5_route.odb); \
+	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route; \
+	    cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_eco_$$round.log; \
+	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_input.odb; \
+	  done; \
+	  [ "$$(cat $(FLOW_RESULTS)/5_eco_status)" = clean ]; \
+	  cp $(FLOW_RESULTS)/5_eco_input.odb $(RESULTS)/eco.odb)
 
 # Final database, reports and GDS
 final: eco
@@ -113,11 +126,14 @@ final: eco
 	  cp $(FLOW_RESULTS)/6_final.v $(RESULTS)/final.v; \
 	  cp $(FLOW_RESULTS)/6_final.gds $(RESULTS)/final.gds)
 
-# Layout and clock tree pictures for the README (RUN names the run in the caption)
+# Layout, clock tree and placement-by-unit pictures for the README (RUN names
+# the run in the caption), and the placed spread of each unit
 RUN ?=
 picture: final
 	$(OPENROAD_PYTHON) scripts/layout_picture.py $(RESULTS)/final.odb runs/skc_layout.png $(if $(RUN),--run $(RUN))
 	$(OPENROAD_PYTHON) scripts/clock_picture.py $(RESULTS)/final.odb runs/skc_clock.png $(if $(RUN),--run $(RUN))
+	$(OPENROAD_PYTHON) scripts/unit_picture.py $(RESULTS)/placed.odb runs/skc_units.png $(if $(RUN),--run $(RUN)) \
+	  --table runs/$(or $(RUN),skc)_units.txt
 
 # Hand-off views in build/handoff
 include flow/handoff.mk

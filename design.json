@@ -6,6 +6,7 @@
     "rtl/ihp/skc_clk_mux.sv",
     "rtl/ihp/skc_row_store.sv",
     "rtl/ihp/skc_kernel_bank.sv",
+    "rtl/skc_kernel_copy.sv",
     "rtl/skc_reset_sync.sv",
     "rtl/skc_pix_in.sv",
     "rtl/skc_seq.sv",

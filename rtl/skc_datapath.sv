@@ -82,6 +82,7 @@ module skc_datapath #(
   logic [7:0]        stream_addr [4];
   logic [3:0]        stream_en;
   logic [47:0]       bank_rdata [4];
+  logic [47:0]       bank_copy [4];
 
   // Row read, 512 beats from row_start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -280,7 +281,7 @@ module skc_datapath #(
       access_wdata <= kern_wdata;
     end
     if (access[3] && !access_we) begin
-      kern_rdata <= bank_rdata[access_bank];
+      kern_rdata <= bank_copy[access_bank];
     end
   end
 
@@ -305,7 +306,8 @@ module skc_datapath #(
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
       .wdata (access_wdata),
-      .rdata (bank_rdata[b])
+      .rdata (bank_rdata[b]),
+      .rdata_copy (bank_copy[b])
     );
   end
 

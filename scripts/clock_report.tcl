@@ -1,4 +1,4 @@
-# Core clock insertion delay and skew at the slow corner
+# Core clock insertion delay and skew, at the slow or the fast corner
 # Run by openroad -no_init -no_splash -exit, with its settings in environment variables
 
 proc setting {name default} {
@@ -17,10 +17,17 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-# Slow corner libraries
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
+# Libraries of the corner
+set corner [setting CORNER slow]
+switch $corner {
+  slow { set cells slow_1p08V_125C; set memory_corner slow_1p08V_125C }
+  fast { set cells fast_1p32V_m40C; set memory_corner fast_1p32V_m55C }
+  default { stop "no corner $corner, give slow or fast" }
+}
+puts "corner $corner"
+read_liberty $platform/lib/sg13g2_stdcell_$cells.lib
+read_liberty $sram/RM_IHPSG13_1P_512x32_c2_bm_bist_$memory_corner.lib
+read_liberty $sram/RM_IHPSG13_1P_256x48_c2_bm_bist_$memory_corner.lib
 
 # Database after the clock tree
 set database [setting DATABASE ""]
@@ -52,6 +59,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$spef ne ""} {
+  if {![file exists $spef]} {
+    stop "no SPEF at $spef"
+  }
   read_spef $spef
   puts "parasitics from $spef"
 } elseif {$routed} {
@@ -144,7 +154,7 @@ puts [format "insertion min %.3f ns at %s" $earliest $earliest_pin]
 puts [format "insertion mean %.3f ns" $mean]
 puts [format "arrival spread %.3f ns, report_clock_skew %.3f ns" $spread $reported_skew]
 puts "report_clock_skew pair [join $skew_pair { to }]"
-puts [format "CLOCK insertion_max_ns %.3f skew_ns %.3f" $latest $spread]
+puts [format "CLOCK %s insertion_max_ns %.3f skew_ns %.3f" $corner $latest $spread]
 
 # Judgement
 proc judge {insertion skew max_insertion max_skew} {

@@ -32,6 +32,8 @@ export PLATFORM_TCL = $(here)/sdc_strict.tcl
 export LAYER_PARASITICS_FILE = $(here)/parasitics.tcl
 export SKC_SLOW_C_SCALE = 1.12
 export SKC_FAST_C_SCALE = 0.88
+# Clock nets are estimated with this layer's rules (flow/ihp/parasitics.tcl).
+export SKC_CLOCK_WIRE_LAYER = Metal5
 
 # stage: synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -108,9 +110,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # stage: eco
-# Post-route repair against parasitics extracted from the detailed routes
-# (flow/ihp/eco.tcl). The margins allow for the second detailed route that
-# follows the repair.
+# Rounds of post-route check and repair against parasitics extracted from the
+# detailed routes (flow/ihp/eco.tcl). Repair aims past the acceptance margins
+# below, so that the re-route of the changed nets does not bring them back.
+export SKC_ECO_ROUNDS = 4
+export SKC_ECO_CHECK_SETUP = 0.05
+export SKC_ECO_CHECK_HOLD = 0.02
+export SKC_ECO_CHECK_ELECTRICAL = 5
 export SKC_ECO_SETUP_MARGIN = 0.2
 export SKC_ECO_HOLD_MARGIN = 0.08
 export SKC_ECO_ELECTRICAL_MARGIN = 20

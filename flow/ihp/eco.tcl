@@ -1,30 +1,16 @@
-# Post-route ECO on the routed database
+# Post-route ECO, one round on the routed database
 #
-# Run through ORFS's "run" target, so the flow's environment is set; the
-# Makefile's eco stage puts the routed database in as 5_eco_input.odb and
-# the project's SDC as 5_eco.sdc. This script leaves 5_1_grt.odb (the
-# repaired netlist, placed, with global routes and no detailed wires), and
-# the stage then runs ORFS's own detailed route and filler steps on it, as
-# the route stage does.
+# Run through ORFS's "run" target, so the flow's environment is set. The
+# Makefile's eco stage puts the round's routed database in as
+# 5_eco_input.odb and the project's SDC as 5_eco.sdc, and runs up to
+# SKC_ECO_ROUNDS rounds. Each round extracts the routes at sign-off's corners
+# and checks them against the acceptance margins. A round that passes writes
+# 5_eco_status "clean" and changes nothing. Otherwise it repairs, routes the
+# changed nets globally again (incrementally) and leaves 5_1_grt.odb, with
+# the guides and no signal wires, for ORFS's own detailed route and filler
+# steps. The last round fails on any miss.
 #
-# 1. Parasitics are extracted from the detailed routes with the kit's
-#    extraction rules and read for both corners, with sign-off's corner
-#    capacitance, so that repair sees the routed nets rather than global-route
-#    estimates.
-# 2. The reset pins reach their synchronizers' reset pins through a delay
-#    cell (removal in shift mode, where the tester drives the pins against
-#    scan_clk and scan_mode takes the synchronizers out of the path).
-# 3. Electrical repair (slew, capacitance), then a buffer for each pin still
-#    over its limit, then setup and hold repair, each with a margin against
-#    the re-route that follows.
-# 4. New and resized cells are legalized with every other cell locked and the
-#    changed nets are routed again globally (incrementally). Every signal
-#    wire is then taken off, the guides stay, and antennas are repaired on
-#    the global routes. The detailed router cannot read back its own jogs at
-#    off-grid macro and port pins (DRT-1010), and a second detailed route in
-#    the same session left thousands of minimum-area shapes that its own
-#    check had not reported (run r5), hence one detailed route, in a session
-#    of its own.
+# Round 1 always repairs, since it also puts the reset delay cells in.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -32,59 +18,125 @@ load_design 5_eco_input.odb 5_eco.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set eco_margin_setup $::env(SKC_ECO_SETUP_MARGIN)
-set eco_margin_hold $::env(SKC_ECO_HOLD_MARGIN)
-set eco_margin_electrical $::env(SKC_ECO_ELECTRICAL_MARGIN)
+set round $::env(SKC_ECO_ROUND)
+set rounds $::env(SKC_ECO_ROUNDS)
+set status_file $::env(RESULTS_DIR)/5_eco_status
+file delete -force $status_file
 
+# Routed parasitics
 # Sign-off extracts the slow corner with maximum and the fast corner with
 # minimum capacitance, from the same rules: its SPEF differs from a nominal
 # one only in the capacitance unit. Each corner reads a copy of the nominal
 # SPEF with its own unit.
 define_process_corner -ext_model_index 0 X
-proc routed_parasitics {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    set scale $::env(SKC_[string toupper $corner]_C_SCALE)
-    set in [open $spef]
-    set text [read $in]
-    close $in
-    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
-      error "$spef has no capacitance unit of 1 PF"
-    }
-    set out [open $::env(OBJECTS_DIR)/${name}_$corner.spef w]
-    puts -nonewline $out $text
-    close $out
-    read_spef -corner $corner $::env(OBJECTS_DIR)/${name}_$corner.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(OBJECTS_DIR)/5_eco_round$round.spef
+write_spef $spef
+set corner_spefs {}
+foreach corner {slow fast} {
+  set scale $::env(SKC_[string toupper $corner]_C_SCALE)
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$spef has no capacitance unit of 1 PF"
   }
-  report_parasitic_annotation
+  set corner_spef $::env(OBJECTS_DIR)/5_eco_round${round}_$corner.spef
+  set out [open $corner_spef w]
+  puts -nonewline $out $text
+  close $out
+  dict set corner_spefs $corner $corner_spef
+}
+proc read_routed_parasitics {spefs} {
+  dict for {corner path} $spefs {
+    read_spef -corner $corner $path
+  }
+}
+read_routed_parasitics $corner_spefs
+report_parasitic_annotation
+
+# Acceptance check
+proc eco_misses {} {
+  set misses {}
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  if {$setup < $::env(SKC_ECO_CHECK_SETUP)} {
+    lappend misses [format "setup %.3f ns (at least %s)" $setup $::env(SKC_ECO_CHECK_SETUP)]
+  }
+  if {$hold < $::env(SKC_ECO_CHECK_HOLD)} {
+    lappend misses [format "hold %.3f ns (at least %s)" $hold $::env(SKC_ECO_CHECK_HOLD)]
+  }
+  # Fanout counts whole loads, so it is held to its limit without a margin.
+  set margin $::env(SKC_ECO_CHECK_ELECTRICAL)
+  foreach {check floor} [list slew $margin capacitance $margin fanout 0] {
+    set ratio [sta::max_${check}_check_slack_limit]
+    if {100.0 * $ratio < $floor} {
+      lappend misses [format "%s %.1f%% of its limit to spare (at least %s%%)" $check \
+        [expr {100.0 * $ratio}] $floor]
+    }
+  }
+  return $misses
 }
 
-proc eco_report {title} {
-  puts "ECO $title:"
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-  report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "ECO round $round of $rounds, routed:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set misses [eco_misses]
+foreach miss $misses {
+  puts "ECO round $round: miss: $miss"
+}
+if {[llength $misses] == 0 && $round > 1} {
+  puts "ECO round $round: clean"
+  set out [open $status_file w]
+  puts $out clean
+  close $out
+  exit
+}
+if {$round >= $rounds} {
+  error "ECO: [llength $misses] misses left after $rounds rounds: [join $misses {; }]"
 }
 
-routed_parasitics 5_eco_before
-eco_report "before repair"
-
-# Cells and masters before the edit: cells that keep both stay locked while
-# the new and resized ones are legalized.
-set masters {}
+# Cells before the edit: name, master, place and the net on each pin. A cell
+# whose record changes, and each cell added or removed, marks its nets for
+# the re-route.
+proc cell_record {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+}
+set before {}
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set before [$inst getName] [cell_record $inst]
 }
 
+# Repair with wires on every net
+# The routed nets keep their extracted parasitics, and each net that the
+# repair makes or changes is estimated from its incremental global route, so
+# no net is judged without a wire.
 remove_fillers
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_routed_parasitics $corner_spefs
 
-# 2. Reset pins to their synchronizers through a delay cell
+# insert_buffer legalizes each new buffer, and the legalizer's grid is only
+# set up by a placement command (without it, SIGFPE in pointOffMacro).
+check_placement
+
+# Reset pins to their synchronizers through a delay cell
+# Removal in shift mode, where the tester drives the pins against scan_clk
+# and scan_mode takes the synchronizers out of the path.
 set delay_cell $::env(SKC_ECO_RESET_DELAY_CELL)
 foreach {port sync} {rst_n u_core_rst_sync reg_rst_n u_port_rst_sync} {
+  if {[$block findInst eco_${port}_delay] ne "NULL"} {
+    continue
+  }
   set loads {}
   foreach pin [get_pins -quiet ${sync}.stages*/RESET_B] {
     lappend loads [get_full_name $pin]
@@ -103,9 +155,8 @@ foreach {port sync} {rst_n u_core_rst_sync reg_rst_n u_port_rst_sync} {
   puts "ECO: $port reaches [llength $loads] reset pins of $sync through $delay_cell"
 }
 
-# 3. Repair against the routed parasitics. A net changed here has no
-# parasitics until the re-route (the timer takes it without wire, EST-0027),
-# which the margins have to cover.
+# Electrical repair
+set eco_margin_electrical $::env(SKC_ECO_ELECTRICAL_MARGIN)
 repair_design -slew_margin $eco_margin_electrical -cap_margin $eco_margin_electrical -verbose
 
 # Pins still over a slew or capacitance limit get a buffer: beside the pin
@@ -171,19 +222,22 @@ foreach name [lsort -unique [concat [violators max_slew] [violators max_capacita
   [sta::sta_to_db_net $net] setDoNotTouch 0
   set index [incr buffered]
   insert_buffer -buffer_cell $::env(SKC_ECO_BUFFER) -load_pins $targets \
-    -location [list $x $y] -buffer_name eco_electrical_$index -net_name eco_electrical_${index}_net
+    -location [list $x $y] -buffer_name eco${round}_electrical_$index \
+    -net_name eco${round}_electrical_${index}_net
   puts "ECO: $name over its limit, [llength $targets] loads of $net_name buffered $where"
 }
 puts "ECO: $buffered electrical buffers"
-repair_timing -setup -setup_margin $eco_margin_setup -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $eco_margin_hold -verbose
 
-# 4. Legalize the new and resized cells only
+# Timing repair
+repair_timing -setup -setup_margin $::env(SKC_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(SKC_ECO_HOLD_MARGIN) -verbose
+
+# Legalize the new and changed cells only
 set moving 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     incr moving
     continue
   }
@@ -202,7 +256,43 @@ check_placement -verbose
 global_route -end_incremental
 global_connect
 
-# Every signal wire goes, the guides stay.
+# Antennas on the changed nets' global routes, as the route stage does
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+global_connect
+check_placement -verbose
+
+# Nets changed: every net of a cell that was added, removed, resized, moved
+# or reconnected
+set touched {}
+set now {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set record [cell_record $inst]
+  dict set now $name 1
+  if {[dict exists $before $name] && [dict get $before $name] eq $record} {
+    continue
+  }
+  foreach {pin net} [lindex $record 3] {
+    dict set touched $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] 3] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name record} $before {
+  if {![dict exists $now $name]} {
+    foreach {pin net} [lindex $record 3] {
+      dict set touched $net 1
+    }
+  }
+}
+
+# Every signal wire goes, the guides stay. Routing again only the changed
+# nets, with the others' wires kept, was tried on run d1's database: ORFS's
+# detailed route step began with 315,830 violations (shorts and minimum area
+# against the kept wires) and still had 313,807 after three iterations.
 set stripped 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -214,11 +304,9 @@ foreach net [$block getNets] {
     incr stripped
   }
 }
-puts "ECO: wires of $stripped nets taken off, to be routed again from the guides"
-
-# Antennas on the global routes, as the route stage does
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-global_connect
-check_placement -verbose
+puts "ECO round $round: [dict size $touched] nets changed, wires of $stripped nets taken off, to be routed again from the guides"
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+set out [open $status_file w]
+puts $out repaired
+close $out

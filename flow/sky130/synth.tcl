@@ -24,6 +24,9 @@ hierarchy -check -top skc
 # multiplier on its own, which gave 1.5 ns of core slack where the flat
 # design gave -0.6, and the two lanes keep their own pipeline registers.
 setattr -mod -set keep_hierarchy 1 *skc_row_select* *skc_spectral_mac* *skc_crossbar* *skc_spatial_mac*
+# The kernel banks' readback copies too, which merging would fold into the
+# banks' read registers.
+setattr -mod -set keep_hierarchy 1 *skc_kernel_copy*
 
 # Generic synthesis
 synth -top skc -flatten -noabc

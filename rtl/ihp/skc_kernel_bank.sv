@@ -5,7 +5,8 @@ module skc_kernel_bank (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
-  output logic [47:0] rdata
+  output logic [47:0] rdata,
+  output logic [47:0] rdata_copy
 );
 
   logic [47:0] dout;
@@ -34,5 +35,13 @@ module skc_kernel_bank (
   always_ff @(posedge clk) begin
     rdata <= dout;
   end
+
+  // Its copy for the register port, so that the multipliers' operand
+  // registers drive the multipliers alone
+  skc_kernel_copy u_copy (
+    .clk(clk),
+    .d  (dout),
+    .q  (rdata_copy)
+  );
 
 endmodule
