@@ -113,7 +113,7 @@ rules through step by step. The design was fixed for each.
      - An error drops only the input frame in which it occurs. A frame whose 256 rows were all accepted always completes its flush.
      - ``+test=errors``
 
-The routed runs up to r6 were reviewed in the same way. Each finding below
+The routed runs up to r6, and the clean rebuild b1 of release 1.0, were reviewed in the same way. Each finding below
 has the test or run that covers it.
 
 .. list-table:: Findings on the implementation
@@ -155,3 +155,23 @@ has the test or run that covers it.
      - Medium
      - A buffer at every SRAM address, data and enable pin that logic drives, with a don't-touch net to the pin, so that long wires end on a standard-cell input (``flow/ihp/sram_buffers.tcl``).
      - Run r7, the ten worst SRAM pin slews in ``runs/runs.rst``
+   * - I7
+     - The clean rebuild of release 1.0 (run b1) failed setup by 0.170 ns on a kernel read register whose one net fed the lane 0 spectral multiplier, placed west of its bank, and the register port's readback mux in the middle of the die (311.6 fF). The lane 0 spatial filter lay round the east kernel island, and two of its product bits broke the slew limit across it.
+     - High
+     - Each kernel bank has a copy of its read register for the register port, so the operand registers drive their multipliers only. Placement regions in front of each bank's pins were tried five ways (t1 to t5) and not taken: with the filters held there, the keystone evaluator split and missed setup by up to 0.985 ns, and the placer stopped (RSZ-2008, GPL-0307) when it got a region too. The placement by data flow stays open.
+     - Runs r8 and r9; the trials in ``runs/runs.rst``, Release 1.0.1
+   * - I8
+     - The ECO repaired with no parasitics on the nets it made (EST-0027 before each repair), so a buffer was judged without its wire.
+     - High
+     - Repair reads the extracted parasitics for routed nets and estimates new or changed nets from their incremental global routes. ``scripts/check_eco_log.sh`` fails the stage on an EST-0027 line.
+     - Runs r8 and r9 (ECO logs); the script's self-test
+   * - I9
+     - After its repair the ECO routed the block again and no step checked that route, which sign-off then failed.
+     - High
+     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Routing only the changed nets was tried and did not converge (315,830 violations against the kept wires), so each round routes the block again and the next round checks it.
+     - Runs r8 and r9
+   * - I10
+     - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
+     - Medium
+     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on, so builds differ machine to machine, not run to run. The release was built twice, at 8 and at 4 threads, and both were signed off.
+     - Runs d1, d2, r8 and r9

@@ -173,6 +173,38 @@ and the first ECO's trial on r4's routed database (6 threads).
      - 0
      - 0 (router, routing check, decks)
      - 721,672 (51,433 cells)
+   * - b1
+     - Clean rebuild of e81226e (flow inputs of release 1.0) on another machine of the same kind, ``make signoff`` at 8 threads, empty build folder
+     - -0.170
+     - -0.170
+     - +0.0142 (fast)
+     - 0
+     - 0 (router, routing check, decks)
+     - 721,860
+   * - d1, d2
+     - Two builds of e81226e on this machine, ``make route`` at 8 threads from empty build folders
+     - +0.142 (routed, before the ECO)
+     - 0.000
+     - +0.051 (routed, before the ECO)
+     - 0
+     - 0 (router)
+     -
+   * - r8
+     - ``make signoff`` of 4625497 in a clean clone at 8 threads (release 1.0.1): placed, tree, global route, routed before the ECO
+     - -0.066, +0.062, +0.156, -0.113
+     -
+     - -0.421 (ideal clocks), +0.095, +0.101, +0.032
+     - 0
+     -
+     -
+   * - r9
+     - The same commit at 4 threads: placed, tree, global route
+     - -0.066, +0.062, +0.154
+     -
+     - -0.421 (ideal clocks), +0.095, +0.100
+     - 0
+     -
+     -
 
 What each run was built from: s1 is the RTL of ca2a857 with the reach set to
 12 by the flow; s2, p1, c1, c2 and r1 use the RTL of ca2a857 and the flow
@@ -186,7 +218,9 @@ and ``make final`` on 460818c, from p3; r6 reruns the eco and final stages
 with the flow of ef9d560 on c5's route; p4, c6 and r7 are one ``make
 signoff`` in a clean clone with an empty build folder (see r7 below). The
 pictures ``skc_layout.png`` and ``skc_clock.png`` are r7, drawn from its
-final database by ``make picture``. The trunk's layers (Metal5 and Metal4
+final database by ``make picture``; ``skc_units.png`` is r8's placed
+database by unit, and ``trial_regions_units.png`` trial t4's global
+placement, both drawn by ``scripts/unit_picture.py``. The trunk's layers (Metal5 and Metal4
 lengths of each trunk net) were read from r5's and r6's routed wires by a
 short OpenDB query that is not part of the repository.
 
@@ -688,6 +722,205 @@ database but began with 315,634 violations, and the trial was stopped. The
 stage was taken out of the flow then. The ECO stage of r5 and r6 above
 avoids both faults: it takes every signal wire off and routes from the
 guides, and (from r6) leaves the detailed route to ORFS's own step.
+
+Release 1.0.1: a closure that holds on a rebuild
+------------------------------------------------
+
+**b1, the rebuild that failed.** A clean ``make signoff`` of e81226e at 8
+threads on another machine of the same kind (15 cores) ran end to end in
+1 h 51 min and gave SIGNOFF FAIL: setup -0.170 ns at the slow corner on one
+endpoint, one capacitance and two slew pins over (``runs/b1_signoff.txt``).
+The own checks passed, with the clock's arrival spread at 0.599 ns against
+0.6, and so did the sky130 comparison. The failing path starts at kernel
+bank 0's read register ``rdata[13]`` at (663, 809) um, whose net reaches
+both the lane 0 spectral multiplier, placed mostly west of the bank, and
+the register port's readback mux at (1151, 457) um: one buffer, 311.6 fF
+and 1.96 ns of slew across 1,000 um. The slew pins are product bits of the
+lane 0 spatial filter, which the placer had wrapped round the east kernel
+island (its cells from y = 397 to 820 um around an island at y = 516 to
+761 um), so that an ``xor2_1`` south of the island drives a register north
+of it. The ECO had judged these nets without parasitics (EST-0027 before
+each repair) and then routed the whole block again without checking it.
+
+**d1 and d2, where builds diverge.** Two builds of e81226e on this machine,
+both at 8 threads from empty build folders, gave the same ORFS stage
+databases to the byte at every stage up to the routed and filled one
+(``5_3_fillcell``). Against b1, the stages up to ``3_5_place_dp`` are
+equal too, and the first to differ is the clock tree (``4_1_cts``), with
+the same worst slack to the picosecond (+0.136 and +0.094 ns). Global route
+then reads +0.095 ns here and +0.049 ns in b1. So builds on one machine
+repeat exactly at a fixed thread count, and builds on two machines of the
+same kind differ from the clock tree on. What in the tree step depends on
+the machine was not found. The hashes are the first 20 characters of the
+sha1 of each ``.odb``, as ORFS prints them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - Stage
+     - b1 (other machine)
+     - d1
+     - d2
+   * - ``1_synth`` to ``2_floorplan``
+     - eb626b1f59 ... c40483ec3e
+     - same
+     - same
+   * - ``3_3_place_gp``
+     - 6282fced34ad2f24c41b
+     - 6282fced34ad2f24c41b
+     - 6282fced34ad2f24c41b
+   * - ``3_5_place_dp``
+     - edc6a4898a963ce7483a
+     - edc6a4898a963ce7483a
+     - edc6a4898a963ce7483a
+   * - ``4_1_cts``
+     - 56a0485295aaa18631b4
+     - 5ea7988a93f768192fce
+     - 5ea7988a93f768192fce
+   * - ``5_1_grt``
+     - cc36d94f2b770c5d0309
+     - d937305a3338ffd903c5
+     - d937305a3338ffd903c5
+   * - ``5_2_route``
+     - 42b2794277709f9b7443
+     - b4a54602a42a5ffda3df
+     - b4a54602a42a5ffda3df
+   * - ``5_3_fillcell``
+     - 5be744979f93727de4b9
+     - 563a32dae16d31dfd849
+     - 563a32dae16d31dfd849
+
+**Readback copy.** Each kernel bank now has a second read register
+(``skc_kernel_copy``, 48 flops a bank, kept as its own module in both
+syntheses so that merging equal registers can't fold it back), loaded from
+the SRAM output like the first. The register port reads the copy, so the
+operand registers drive their multipliers only. The bench's readback tests
+read the copy: with one of its bits inverted, ``+test=regs`` and
+``+test=gaps`` fail.
+
+**Placement by data flow: five trials, not taken.** Each lane's spectral
+and spatial filter was held by a placement region in front of its own kernel
+bank's pin edge during global placement, with the bank's read registers
+(and, in t2 to t5, the lane's crossbar), and the regions were removed before
+repair. On d1's netlist, 4 threads:
+
+- t1, four regions with 60 um past each bank end, timing-driven: placed,
+  with every filter in front of its pins, but the crossbars, window,
+  register file and both evaluators pushed to the die's corners (a crossbar
+  from x = 72 to 1,944 um), since global placement keeps other cells out of
+  a region's rows.
+- t2, regions sized for the crossbars with a 60 um channel between them
+  for the window, timing-driven: the placer's rebuffering stopped with
+  RSZ-2008 on the ``scan_en`` net, which reaches every region.
+- t3, t2 without timing-driven placement: placed, with the keystone
+  evaluator and the register file in three pieces each.
+- t4, t2 with ``scan_en`` held during global placement: placed and the
+  filters where they belong (``runs/trial_regions_units.png``), but the
+  keystone evaluator in three pieces (north-east, south-east and south-west
+  corners). Its 32-bit accumulators read -0.794 ns after placement and
+  -0.985 ns after the tree, and repair could not mend them; every failing
+  endpoint was in the keystone evaluator.
+- t5, t4 with a fifth region for the keystone evaluator east of the north
+  row banks: RSZ-2008 again, on a keystone net, also with every net across
+  a region's edge held; without timing-driven placement the placer diverged
+  (GPL-0307), and at a density of 0.66 it placed with -2.009 ns, the smile
+  and keystone accumulators failing.
+
+The release keeps the placement of release 1.0, and the placement item
+stays open (README, Open). The nets that b1 failed on are the ones the
+readback copy and the ECO below address.
+
+**ECO rounds.** The ECO stage now runs up to four rounds. Each extracts the
+routes at sign-off's corner capacitance and checks setup (at least
++0.05 ns), hold (+0.02 ns), slew and capacitance (5% of the limit to spare)
+and fanout (at its limit). Repair reads the extracted parasitics for every
+routed net and estimates each net it makes or changes from its incremental
+global route, so no repair runs on a net without parasitics:
+``scripts/check_eco_log.sh`` fails the stage on an EST-0027 line, and its
+self-test shows it failing on one. The stage fails if misses remain after
+the last round. Tried on d1's routed database, round 1 read +0.142 and
++0.051 ns with the spatial product-bit slews 29% over; ``repair_design``,
+which now sees the wires, mended every slew and capacitance pin itself, and
+the hand-placed electrical buffers of release 1.0 were not needed. 176 nets
+changed.
+
+Routing again only the changed nets was tried on that database, keeping the
+other 51,342 nets' wires. ORFS's detailed route step first stopped with 55
+DRT-1010 errors (non-orthogonal wires read back): 53 at SRAM pin edges,
+whose bit pitch of 11.24 um leaves the pins off the 0.48 um track grid, and
+2 at north-edge ports. With the 2,365 nets at macro pins and ports routed
+again as well, it read the database but began with 315,830 violations
+(shorts and minimum area against the kept wires) and still had 313,807
+after three iterations, when the trial was stopped. The pins' position is
+the SRAM's own, so the cause can't be removed in this flow, and each round
+routes the whole block again from the guides, as release 1.0 did, and is
+then checked.
+
+**Clock estimate.** The platform's clock wire rule (2.5 ohm/um) stands for
+the signal layers, but the trunk and the tree above the leaves route on
+Metal4 and Metal5. On d1's tree the estimate read an arrival spread of
+0.311 ns (insertion 3.024 ns) where the routed tree read 0.596 ns
+(2.885 ns). With Metal5's rules the estimate reads 0.630 ns (2.831 ns), and
+with Metal4's 0.510 ns (2.965 ns). Clock nets are now estimated with
+Metal5's rules in every stage, so the tree is balanced and repaired against
+latencies near the routed ones. The own clock check now runs at the slow and
+the fast corner on sign-off's SPEF.
+
+**r8 and r9, release 1.0.1.** Commit 4625497 was built twice in clean
+clones with empty build folders: r8 at 8 threads and r9 at 4, each one
+``make signoff``. Both builds were equal to the byte up to detailed
+placement (``3_5_place_dp`` 420dce551fd167ce0f98) and differ from the clock
+tree on (``4_1_cts`` 496dd1fe40cbd36bffb1 in r8, 3a876519378220b338a0 in
+r9), so the thread count perturbs the same step that differs between
+machines. With the readback copy and the Metal5 clock estimate, global
+route read +0.156 and +0.101 ns in r8 (+0.095 and +0.100 ns in d1). r8's
+routed database read -0.113 ns setup and +0.032 ns hold before the ECO,
+with slews of the lane 0 spatial filter's product bits up to 14% over.
+Round 1 repaired them with wires on every net (repair's own figures: setup
++0.210, hold +0.082 ns; 15 repair buffers, 6 hold buffers, 195 nets
+changed) and routed the block again.
+
+Placement spread of each filter (5th, 50th and 95th percentile of the
+cells' centres, um), before (d1) and after (r8); the whole tables are
+``runs/d1_units.txt`` and ``runs/r8_units.txt``, written by
+``scripts/unit_picture.py``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Filter
+     - d1 x
+     - d1 y
+     - r8 x
+     - r8 y
+   * - lane 0 spectral
+     - 61, 248, 616
+     - 633, 818, 902
+     - 69, 221, 444
+     - 607, 818, 958
+   * - lane 1 spectral
+     - 81, 336, 636
+     - 293, 387, 478
+     - 106, 376, 702
+     - 289, 387, 508
+   * - lane 0 spatial
+     - 747, 1649, 1965
+     - 399, 459, 822
+     - 1108, 1790, 1970
+     - 372, 456, 841
+   * - lane 1 spatial
+     - 1392, 1743, 1945
+     - 112, 259, 361
+     - 1548, 1742, 1931
+     - 62, 236, 353
+
+The placement is release 1.0's, so the spread is as before: the lane 0
+spectral filter lies west of its bank (which starts at x = 492 um), and the
+lane 0 spatial filter reaches from south of the east island to north of it.
+In trial t4 the four filters lay at x = 467 to 1,049 um (spectral) and
+1,197 to 1,888 um (spatial), each in front of its own bank's pins.
 
 What was not run
 ----------------

@@ -11,10 +11,15 @@ flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 
 ![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r7)](runs/skc_layout.png)
 
-The block is **signed off** on run r7: one `make signoff` from an empty build
-folder gave SIGNOFF PASS for `skc`, the project's own checks passed and the
-sky130 netlist's output matched the IHP netlist's beat for beat. Release 1.0
-is that commit and database (below).
+**Release 1.0's sign-off did not hold on a clean rebuild.** Run r7 gave
+SIGNOFF PASS, but a clean `make signoff` of the same flow inputs on another
+machine of the same kind (run b1) gave SIGNOFF FAIL: setup -0.170 ns, one
+capacitance and two slew pins over (`runs/b1_signoff.txt`). Release 1.0.1
+(below) answers it with a readback copy of each kernel read register, an ECO
+that repairs with wires on every net and checks its own route in rounds,
+and clock estimates on Metal5's rules. It is **not signed off yet**: its clean build r8 (4625497) was in its ECO
+stage when this was written, so the targets below are still release 1.0's,
+from r7, and `runs/runs.rst` holds r8's figures so far.
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)).
@@ -72,15 +77,26 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. None of them fails a check, so `signoff/pending` holds no row and was removed:
+Open or known:
 
+- Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
+  I7) is not done. Each lane's filters still lie where the placer puts them,
+  the lane 0 spectral filter west of its kernel bank and the lane 0 spatial
+  filter round the east island (`runs/skc_units.png`, run r8). Placement
+  regions in front of each bank's pins were tried five ways and not taken:
+  they split the keystone evaluator, whose accumulators then missed setup by
+  up to 0.985 ns, or the placer stopped (`runs/runs.rst`, Release 1.0.1).
+- The ECO routes the whole block again in each round. Routing only the
+  changed nets and keeping the other wires was tried and did not converge
+  (315,830 violations against the kept wires at the start), so each round's
+  route is checked by the next round instead.
+- Builds on two machines of the same kind differ from the clock tree on
+  (runs b1, d1, d2). Builds on this machine repeat exactly at a fixed thread
+  count; a different thread count changes the build from the clock tree on
+  too (runs r8 and r9).
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
   1 in the same cycle as the correct one and never again before a reload.
-- Two figures pass close to their limits: the clock's arrival spread,
-  0.590 ns against 0.6 ns by the own check's extraction (0.571 ns with
-  sign-off's SPEF), and the worst slew at the slow corner, a multiplier
-  product bit in `spatial[0]`, 1 ps inside its 2.507 ns limit.
 - The SRAM fast Liberty is characterized at -55 C against the -40 C corner,
   so fast-corner figures at SRAM pins are estimates.
 - The decks did not check density; fill is left to the chip.
@@ -115,13 +131,16 @@ On r7 the target took 12.5 minutes at one thread and every read-back passed;
 the models' port arcs equal the block's own timing without OCV and clock
 uncertainty (`runs/r7_handoff.txt`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 82b034d, tagged `v1.0`: the commit whose clean
-`make signoff` gave run r7. `signoff run signoff/skc.toml --release` on r7's
-database gave SIGNOFF PASS (`runs/r7_release.txt`), as did the recorded
-sign-off run (`runs/r7_signoff.txt`). The sky130 comparison ran on the same
-final netlist (`runs/r7_compare_sky130.txt`).
+| Release | Commit | Run | Sign-off | Note |
+|---|---|---|---|---|
+| 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
+| 1.0.1 | 4625497 (not tagged yet) | r8, r9 | not yet run to the end | Built twice from empty build folders, at 8 threads (r8) and at 4 (r9). |
+
+Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
+insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
+placed cells, 35.0 mW (`runs/runs.rst`, r7).
 
 ## Building
 
@@ -145,10 +164,14 @@ content of its inputs changes.
 
 ## RTL freeze
 
-The RTL is frozen at the RTL of ca2a857 (`rtl/`, reach R = 8), which every
-run since p2 was built from. From here an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The clock, hold and
-electrical work after the freeze is in the flow (`flow/ihp/`), not in the RTL.
+The RTL was frozen at the RTL of ca2a857 (`rtl/`, reach R = 8), which every
+run from p2 to r7 was built from. From there an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. One change
+has been made since: the kernel banks' readback copy (`rtl/skc_kernel_copy.sv`,
+4625497), for the failure of run b1, where a kernel read register's one net
+fed both its multiplier and the register port across the die. It adds 192
+flops, changes no cycle of the function, and the outline was not resized
+for it.
 
 The outline comes from the frozen netlist: 526,758 um2 of standard cells
 (synthesis without ABC's buffers) and 761,720 um2 of macros at 53% of the core,
