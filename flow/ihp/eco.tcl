@@ -10,7 +10,8 @@
 # the guides and no signal wires, for ORFS's own detailed route and filler
 # steps. The last round fails on any miss.
 #
-# Round 1 always repairs, since it also puts the reset delay cells in.
+# Round 1 always repairs, since it also puts the delay cells in at the reset
+# and register-port inputs, once.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set ::clock_tree_built 1
@@ -134,8 +135,8 @@ check_placement
 # and scan_mode takes the synchronizers out of the path.
 set delay_cell $::env(SKC_ECO_RESET_DELAY_CELL)
 foreach {port sync} {rst_n u_core_rst_sync reg_rst_n u_port_rst_sync} {
-  if {[$block findInst eco_${port}_delay] ne "NULL"} {
-    continue
+  if {$round > 1} {
+    break
   }
   set loads {}
   foreach pin [get_pins -quiet ${sync}.stages*/RESET_B] {
@@ -153,6 +154,29 @@ foreach {port sync} {rst_n u_core_rst_sync reg_rst_n u_port_rst_sync} {
   insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $loads] \
     -buffer_name eco_${port}_delay -net_name eco_${port}_delay_net
   puts "ECO: $port reaches [llength $loads] reset pins of $sync through $delay_cell"
+}
+
+# Register-port data inputs through a delay cell
+# In shift mode sign-off times these inputs against the core tree with a
+# minimum input delay of 0, while their holding registers hang on the
+# register-port tree, later under scan_clk. The flow's constraints don't time
+# that case, and run r8 missed hold there by 8 ps at the fast corner. The
+# register port's setup has over 11 ns to spare.
+foreach port [get_ports {reg_addr* reg_wdata* reg_we}] {
+  set name [regsub -all {[][]} [get_full_name $port] _]
+  if {$round > 1} {
+    break
+  }
+  set net [get_nets [get_full_name $port]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "port [get_full_name $port] drives no cell"
+  }
+  insert_buffer -buffer_cell $delay_cell -net $net -load_pins $loads \
+    -buffer_name eco_${name}_delay -net_name eco_${name}_delay_net
+}
+if {$round == 1} {
+  puts "ECO: register-port data inputs through $delay_cell"
 }
 
 # Electrical repair
