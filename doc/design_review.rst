@@ -173,5 +173,5 @@ has the test or run that covers it.
    * - I10
      - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
      - Medium
-     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on, so builds differ machine to machine, not run to run. The release was built twice, at 8 and at 4 threads, and both were signed off.
+     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on, so builds differ machine to machine, not run to run. The release commit was built at 8 and at 4 threads (r8, r9), which also differ from the tree on.
      - Runs d1, d2, r8 and r9

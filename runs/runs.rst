@@ -189,8 +189,8 @@ and the first ECO's trial on r4's routed database (6 threads).
      - 0
      - 0 (router)
      -
-   * - r8
-     - ``make signoff`` of 4625497 in a clean clone at 8 threads (release 1.0.1): placed, tree, global route, routed before the ECO
+   * - r8a
+     - ``make signoff`` of 4625497 in a clean clone at 8 threads: placed, tree, global route, routed before the ECO
      - -0.066, +0.062, +0.156, -0.113
      -
      - -0.421 (ideal clocks), +0.095, +0.101, +0.032
@@ -867,19 +867,33 @@ Metal5's rules in every stage, so the tree is balanced and repaired against
 latencies near the routed ones. The own clock check now runs at the slow and
 the fast corner on sign-off's SPEF.
 
-**r8 and r9, release 1.0.1.** Commit 4625497 was built twice in clean
-clones with empty build folders: r8 at 8 threads and r9 at 4, each one
-``make signoff``. Both builds were equal to the byte up to detailed
-placement (``3_5_place_dp`` 420dce551fd167ce0f98) and differ from the clock
-tree on (``4_1_cts`` 496dd1fe40cbd36bffb1 in r8, 3a876519378220b338a0 in
-r9), so the thread count perturbs the same step that differs between
-machines. With the readback copy and the Metal5 clock estimate, global
-route read +0.156 and +0.101 ns in r8 (+0.095 and +0.100 ns in d1). r8's
-routed database read -0.113 ns setup and +0.032 ns hold before the ECO,
-with slews of the lane 0 spatial filter's product bits up to 14% over.
-Round 1 repaired them with wires on every net (repair's own figures: setup
-+0.210, hold +0.082 ns; 15 repair buffers, 6 hold buffers, 195 nets
-changed) and routed the block again.
+**r8a, r8 and r9, release 1.0.1.** Commit 4625497 was built in two clean
+clones with empty build folders, one ``make signoff`` each: r8a at 8 threads
+and r9 at 4. Both builds were equal to the byte up to detailed placement
+(``3_5_place_dp`` 420dce551fd167ce0f98) and differ from the clock tree on
+(``4_1_cts`` 496dd1fe40cbd36bffb1 in r8a, 3a876519378220b338a0 in r9), so
+the thread count perturbs the same step that differs between machines.
+With the readback copy and the Metal5 clock estimate, global route read
++0.156 and +0.101 ns in r8a (+0.095 and +0.100 ns in d1). r8a's routed
+database read -0.113 ns setup and +0.032 ns hold before the ECO, with slews
+of the lane 0 spatial filter's product bits up to 14% over. Round 1
+repaired them with wires on every net (repair's own figures: setup +0.210,
+hold +0.082 ns; 15 repair buffers, 6 hold buffers, 195 nets changed) and
+routed the block again, and round 2 found +0.209 and +0.078 ns and nothing
+over a limit: the estimate of round 1 came within 4 ps of the route.
+
+Sign-off of r8a passed electrical (19 of 19 items, where b1 failed four)
+but failed hold by 8.1 ps at the fast corner in mode shift, on four
+register-port inputs (``reg_addr[15]`` to ``u_reg_if.hold_addr[15]``; r7
+had passed the same paths by 13.2 ps, ``runs/r8a_signoff.txt``). Sign-off
+times those inputs in shift mode against the core tree with a minimum input
+delay of 0, while the holding registers hang on the register-port tree,
+later under ``scan_clk``. The flow's constraints do not time that case, so
+no stage repaired it. 73b5e52 puts a delay cell at each register-port data
+input in the ECO's first round, as at the resets; the register port's setup
+has over 11 ns to spare. r8 is r8a's clone moved to 73b5e52, which changes
+only ``flow/ihp/eco.tcl``, so ``make signoff`` kept every stage up to the
+route and ran the ECO and everything after it again.
 
 Placement spread of each filter (5th, 50th and 95th percentile of the
 cells' centres, um), before (d1) and after (r8); the whole tables are

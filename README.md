@@ -17,9 +17,10 @@ machine of the same kind (run b1) gave SIGNOFF FAIL: setup -0.170 ns, one
 capacitance and two slew pins over (`runs/b1_signoff.txt`). Release 1.0.1
 (below) answers it with a readback copy of each kernel read register, an ECO
 that repairs with wires on every net and checks its own route in rounds,
-and clock estimates on Metal5's rules. It is **not signed off yet**: its clean build r8 (4625497) was in its ECO
-stage when this was written, so the targets below are still release 1.0's,
-from r7, and `runs/runs.rst` holds r8's figures so far.
+and clock estimates on Metal5's rules. It is **not signed off yet**: the first clean build of 4625497 (r8a) passed
+electrical but missed hold by 8 ps on four register-port inputs in shift
+mode, and the rebuild with the fix (r8, 73b5e52) was running when this was
+written. The targets below are still release 1.0's, from r7.
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)).
@@ -136,7 +137,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | 4625497 (not tagged yet) | r8, r9 | not yet run to the end | Built twice from empty build folders, at 8 threads (r8) and at 4 (r9). |
+| 1.0.1 | 73b5e52 (not tagged yet) | r8, r9 | r8a (4625497): SIGNOFF FAIL, hold -8.1 ps in shift mode at the fast corner; r8 running | Built from empty build folders at 8 threads (r8a, r8) and at 4 (r9). |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
