@@ -197,11 +197,19 @@ and the first ECO's trial on r4's routed database (6 threads).
      - 0
      -
      -
-   * - r9
-     - The same commit at 4 threads: placed, tree, global route
-     - -0.066, +0.062, +0.154
+   * - r8
+     - r8a's clone moved to 73b5e52: ECO (two rounds), final and ``make signoff``
+     - +0.209 (round 2 and sign-off)
+     - 0.000
+     - +0.0786 (fast)
+     - 0
+     - 0 (router, routing check); decks still running when recorded
      -
-     - -0.421 (ideal clocks), +0.095, +0.100
+   * - r9
+     - 4625497 at 4 threads, moved to 73b5e52 before its ECO: placed, tree, global route, routed before the ECO, ECO round 2
+     - -0.066, +0.062, +0.154, +0.135, +0.212
+     -
+     - -0.421 (ideal clocks), +0.095, +0.100, +0.033, +0.068
      - 0
      -
      -
@@ -895,6 +903,28 @@ has over 11 ns to spare. r8 is r8a's clone moved to 73b5e52, which changes
 only ``flow/ihp/eco.tcl``, so ``make signoff`` kept every stage up to the
 route and ran the ECO and everything after it again.
 
+r8's ECO took two rounds again: round 1 put the 49 register-port delay
+cells in beside the repairs (342 nets changed), and round 2 read +0.209 ns
+setup and +0.079 ns hold on the re-routed block and nothing near a limit.
+Sign-off then read the same figures: +0.209 ns setup (functional, slow) and
++0.0786 ns hold (fast), with every timing, electrical, routing, antenna, IR,
+LVS, gate-level and mutant group passing (``runs/r8_signoff.txt``). The DRC
+decks, the own checks and the sky130 comparison of ``make signoff`` were
+still running when this record was written. The own clock check, run by
+hand on r8's database with sign-off's SPEF, read an insertion of 2.538 ns
+and an arrival spread of 0.248 ns at the slow corner, and 1.107 and
+0.108 ns at the fast one (``runs/r8_own_checks.txt``); d1's routed tree read
+2.910 and 0.577 ns on sign-off's slow SPEF, so the Metal5 estimate took the
+spread from 10 ps of margin to 350 ps. ``make handoff`` on r8 built every
+view and read each back, but its model check failed on one arc:
+``reg_ack``'s latest clock-to-output at the slow corner is 1.249 ns in the
+model and 1.275 ns in the block without OCV (``runs/r8_handoff.txt``). The
+release run on r8's database (``signoff run --release``, 3 cores, beside the
+sign-off) had passed every group it had finished. r9, at 4 threads, read
++0.135 and +0.033 ns before its ECO and +0.212 and +0.068 ns in round 2
+(clean), and its ``make signoff`` was in the sign-off run when this record
+was written.
+
 Placement spread of each filter (5th, 50th and 95th percentile of the
 cells' centres, um), before (d1) and after (r8); the whole tables are
 ``runs/d1_units.txt`` and ``runs/r8_units.txt``, written by
@@ -935,6 +965,110 @@ spectral filter lies west of its bank (which starts at x = 492 um), and the
 lane 0 spatial filter reaches from south of the east island to north of it.
 In trial t4 the four filters lay at x = 467 to 1,049 um (spectral) and
 1,197 to 1,888 um (spatial), each in front of its own bank's pins.
+
+Ten worst slews and capacitances at the slow corner, on sign-off's slow
+SPEF and the functional constraints, before (d1's routed database, the flow
+of release 1.0 before its ECO) and after (r8's final database); read with a
+short OpenSTA query that is not part of the repository. The slew limit is
+2.507 ns at every pin listed; the capacitance limits follow the cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 38 12
+
+   * - Slew, d1
+     - ns
+     - Slew, r8
+     - ns
+   * - ``u_datapath/spatial[0].u_mac/product[3][4]$_DFF_P_/D``
+     - 3.240
+     - ``u_datapath/spatial[0].u_crossbar/taps[43]$_DFF_P_/D``
+     - 1.909
+   * - ``u_datapath/spatial[0].u_mac/_10864_/Y``
+     - 3.236
+     - ``u_datapath/spatial[0].u_crossbar/_4042_/Y``
+     - 1.905
+   * - ``u_datapath/spatial[0].u_mac/product[3][2]$_DFF_P_/D``
+     - 3.179
+     - ``u_datapath/spatial[0].u_mac/product[1][3]$_DFF_P_/D``
+     - 1.866
+   * - ``u_datapath/spatial[0].u_mac/_10894_/X``
+     - 3.174
+     - ``u_datapath/spatial[0].u_mac/_10928_/Y``
+     - 1.865
+   * - ``u_datapath/spatial[0].u_mac/product[3][3]$_DFF_P_/D``
+     - 2.881
+     - ``u_datapath/spatial[0].u_crossbar/taps[47]$_DFF_P_/D``
+     - 1.807
+   * - ``u_datapath/spatial[0].u_mac/_10867_/Y``
+     - 2.875
+     - ``u_datapath/spatial[0].u_crossbar/_5090_/Y``
+     - 1.804
+   * - ``u_datapath/spatial[0].u_mac/product[3][5]$_DFF_P_/D``
+     - 2.841
+     - ``u_regs/place13156/A``
+     - 1.785
+   * - ``u_datapath/spatial[0].u_mac/_10868_/Y``
+     - 2.837
+     - ``u_regs/place13154/A``
+     - 1.785
+   * - ``u_datapath/spatial[0].u_mac/product[3][6]$_DFF_P_/D``
+     - 2.668
+     - ``u_regs/_2037_/B2``
+     - 1.785
+   * - ``u_datapath/spatial[0].u_mac/_10863_/Y``
+     - 2.664
+     - ``u_regs/place13149/A``
+     - 1.785
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 38 12
+
+   * - Capacitance, d1
+     - fF
+     - Capacitance, r8
+     - fF
+   * - ``scan_in_5_buffer/X`` (sg13g2_buf_2)
+     - 474.5
+     - ``fanout16536/X`` (sg13g2_buf_2)
+     - 408.9
+   * - ``scan_in_6_buffer/X`` (sg13g2_buf_2)
+     - 345.5
+     - ``wire12832/X`` (sg13g2_buf_8)
+     - 348.8
+   * - ``u_datapath/place16423/X`` (sg13g2_buf_4)
+     - 341.0
+     - ``u_row_store/_3571_/Y`` (sg13g2_inv_2)
+     - 329.1
+   * - ``scan_in_4_buffer/X`` (sg13g2_buf_2)
+     - 314.3
+     - ``u_datapath_kernel_2__u_bank_u_sram_A_DOUT_38_buffer/X`` (sg13g2_buf_2)
+     - 323.0
+   * - ``wire8438/X`` (sg13g2_buf_8)
+     - 298.3
+     - ``u_datapath_kernel_2__u_bank_u_sram_A_DOUT_42_buffer/X`` (sg13g2_buf_2)
+     - 315.7
+   * - ``u_datapath/kernel[0].u_bank/rdata[18]$_DFF_P_/Q`` (sg13g2_sdfrbpq_1)
+     - 295.4
+     - ``wire16442/X`` (sg13g2_buf_8)
+     - 302.8
+   * - ``u_datapath/place16557/X`` (sg13g2_buf_2)
+     - 276.4
+     - ``u_row_store/_3769_/Y`` (sg13g2_inv_2)
+     - 297.4
+   * - ``u_datapath/kernel[0].u_bank/rdata[19]$_DFF_P_/Q`` (sg13g2_sdfrbpq_2)
+     - 275.7
+     - ``u_regs/g_stage[9].value[6]$_DFF_PN0_/Q`` (sg13g2_sdfrbpq_2)
+     - 282.2
+   * - ``wire17278/X`` (sg13g2_buf_8)
+     - 274.3
+     - ``u_row_store_g_bank_5__u_sram_A_DOUT_12_buffer/X`` (sg13g2_buf_4)
+     - 275.3
+   * - ``wire17272/X`` (sg13g2_buf_8)
+     - 272.6
+     - ``u_row_store_g_bank_5__u_sram_A_DOUT_6_buffer/X`` (sg13g2_buf_4)
+     - 274.5
 
 What was not run
 ----------------

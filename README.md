@@ -19,8 +19,13 @@ capacitance and two slew pins over (`runs/b1_signoff.txt`). Release 1.0.1
 that repairs with wires on every net and checks its own route in rounds,
 and clock estimates on Metal5's rules. It is **not signed off yet**: the first clean build of 4625497 (r8a) passed
 electrical but missed hold by 8 ps on four register-port inputs in shift
-mode, and the rebuild with the fix (r8, 73b5e52) was running when this was
-written. The targets below are still release 1.0's, from r7.
+mode. The build with the fix (r8, 73b5e52) passed every sign-off group that
+had finished when this was written (setup +0.209 ns, hold +0.0786 ns,
+electrical, routing, LVS, IR), with the DRC decks, the own checks and the
+sky130 comparison still running, and its hand-off model check failed on one
+arc by 26 ps. The second build (r9, 4 threads) was in its sign-off run.
+Release 1.0.1 is not tagged. The targets below are release 1.0's, from r7,
+with r8's figures in `runs/runs.rst`.
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)).
@@ -137,7 +142,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | 73b5e52 (not tagged yet) | r8, r9 | r8a (4625497): SIGNOFF FAIL, hold -8.1 ps in shift mode at the fast corner; r8 running | Built from empty build folders at 8 threads (r8a, r8) and at 4 (r9). |
+| 1.0.1 | 73b5e52 (not tagged) | r8, r9 | r8a (4625497): SIGNOFF FAIL, hold -8.1 ps in shift mode at the fast corner. r8: every finished group passed (setup +0.209 ns, hold +0.0786 ns, clock spread 0.248 ns slow and 0.108 ns fast on sign-off's SPEF); DRC, own checks and comparison not finished when recorded | Hand-off model check failed on `reg_ack` (26 ps); r9 (4 threads) not yet judged. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
