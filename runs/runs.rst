@@ -920,7 +920,11 @@ view and read each back, but its model check failed on one arc:
 ``reg_ack``'s latest clock-to-output at the slow corner is 1.249 ns in the
 model and 1.275 ns in the block without OCV (``runs/r8_handoff.txt``). The
 release run on r8's database (``signoff run --release``, 3 cores, beside the
-sign-off) had passed every group it had finished. r9, at 4 threads, read
+sign-off) passed 29 groups, the DRC decks of a release among them, and
+failed only ``record``: it compares the figures with ``runs/signoff.csv``,
+which still held r7's because r8's own recorded run had not finished
+(``runs/r8_release.txt``). It has to run again once r8's figures are
+recorded. r9, at 4 threads, read
 +0.135 and +0.033 ns before its ECO and +0.212 and +0.068 ns in round 2
 (clean), and its ``make signoff`` was in the sign-off run when this record
 was written.

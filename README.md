@@ -22,8 +22,10 @@ electrical but missed hold by 8 ps on four register-port inputs in shift
 mode. The build with the fix (r8, 73b5e52) passed every sign-off group that
 had finished when this was written (setup +0.209 ns, hold +0.0786 ns,
 electrical, routing, LVS, IR), with the DRC decks, the own checks and the
-sky130 comparison still running, and its hand-off model check failed on one
-arc by 26 ps. The second build (r9, 4 threads) was in its sign-off run.
+sky130 comparison still running, its hand-off model check failed on one
+arc by 26 ps, and the release run on its database passed 29 groups and
+failed only the comparison with the recorded figures, which were still
+r7's. The second build (r9, 4 threads) was in its sign-off run.
 Release 1.0.1 is not tagged. The targets below are release 1.0's, from r7,
 with r8's figures in `runs/runs.rst`.
 
