@@ -41,6 +41,10 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
+| Core clock, slow corner (release 1.0.1 build) | 8.51 ns, setup met | +0.209 ns worst slack (sign-off's timing reports; the run's verdict was not in when recorded) | r8 sign-off | 73b5e52 |
+| Hold, slow and fast corners (release 1.0.1 build) | met | +0.0786 ns worst (fast); r8a missed by 8.1 ps in shift mode before the fix | r8 sign-off; r8a | 73b5e52; 4625497 |
+| Clock insertion and skew (release 1.0.1 build) | at most 3.0 ns and 0.6 ns | 2.538 ns and 0.248 ns slow, 1.107 ns and 0.108 ns fast, with sign-off's SPEF | r8, `scripts/clock_report.tcl` by hand | 73b5e52 |
+| Slew, capacitance, fanout (release 1.0.1 build) | Liberty's limits | sign-off's electrical group passed, 19 of 19; worst slew 1.909 ns against 2.507 ns | r8 sign-off | 73b5e52 |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -85,7 +89,8 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known:
+Open or known. `signoff/pending` holds no row: r8's finished groups all passed, and its DRC decks had no verdict when recorded, so no miss is known to list.
+
 
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
   I7) is not done. Each lane's filters still lie where the placer puts them,
