@@ -771,6 +771,14 @@ The models carry the block's own timing without the 5% OCV and the clock
 uncertainty, which the chip applies in its own analysis. Each model's port
 arcs were compared with the block's timing of the same ports; the
 comparison is in ``build/handoff/skc_model_check.txt`` and in the run record.
+Each output pin's capacitance in a model is the wire of that port inside the
+block (from 1.8 fF at ``pix_out_data[16]`` to 48.4 fF at ``reg_rdata[27]`` in
+run r8's slow model, 15.7 fF at ``reg_ack``),
+and the chip's timing adds it to its own load at the port. The block is
+compared at the same sum: OpenSTA, timing the block alone with its extracted
+parasitics, loads an output's driver with the larger of the port's wire and
+the SDC's ``set_load`` instead of their sum, which at ``reg_ack`` reads 45 ps
+early at the slow corner.
 Each clock-to-output arc gives the latest arrival only, so a hold check at the
 chip that uses it is optimistic by the spread between the block's earliest and
 latest clock-to-output (up to 0.18 ns at the slow corner in run r7).

@@ -41,12 +41,18 @@ handoff: final
 	klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF)/skc.gds -rd top=skc \
 	  -rd macros=$(HANDOFF)/work/macros.txt 2>&1 | tee $(HANDOFF_LOGS)/gds_check.log
 # Liberty models, one corner a session, then their port arcs against the block
+# timed in sessions of its own
 	$(HANDOFF_ENV) && for corner in $$CORNERS; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/ihp/skc_func.sdc $(HANDOFF_OPENROAD) \
 	    $(HANDOFF_SCRIPTS)/timing_model.tcl 2>&1 | tee $(HANDOFF_LOGS)/timing_model_$$corner.log; \
 	done
+	$(HANDOFF_ENV) && for corner in $$CORNERS; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_SDC=constraints/ihp/skc_func.sdc $(HANDOFF_OPENROAD) \
+	    $(HANDOFF_SCRIPTS)/block_timing.tcl 2>&1 | tee $(HANDOFF_LOGS)/block_timing_$$corner.log; \
+	done
 	$(HANDOFF_ENV) && sta -no_splash -exit $(HANDOFF_SCRIPTS)/liberty_check.tcl 2>&1 | tee $(HANDOFF_LOGS)/liberty_check.log
-	$(HANDOFF_ENV) && python3 $(HANDOFF_SCRIPTS)/model_check.py $(HANDOFF) "$$CORNERS" 2>&1 | tee $(HANDOFF_LOGS)/model_check.log
+	$(HANDOFF_ENV) && python3 $(HANDOFF_SCRIPTS)/model_check.py --selftest $(HANDOFF) "$$CORNERS" 2>&1 \
+	  | tee $(HANDOFF_LOGS)/model_check.log
 # Stand-alone SDC of each mode and corner, read back on the netlist
 	$(HANDOFF_ENV) && for mode in $(HANDOFF_MODES); do \
 	  HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/ihp/skc_$$mode.sdc $(HANDOFF_OPENROAD) \

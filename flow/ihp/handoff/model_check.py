@@ -1,7 +1,9 @@
 """Port arcs of the Liberty models against the block's own timing."""
 
 import re
+import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 CHECKS = {
@@ -19,19 +21,29 @@ LABELS = {
 # The model leaves out on-chip variation and uncertainty, so it must agree
 # with the block's own timing without them.
 TOLERANCE_NS = 0.010
+# The model's pin capacitance of an output must be the port's wire in the block
+TOLERANCE_PF = 0.0005
 
 INTRODUCTION = """\
 Port arcs of the Liberty models (corners {corners}) against the block's own
 timing of the same ports: report_checks on the final database with the
 corner's SPEF and the functional SDC without port drive, in a session with
-that corner alone. All figures are in ns.
+that corner alone and every load set before the first timing query. All
+figures are in ns; loads and wires in fF.
 
 Block is the timing as signed off, with on-chip variation (5%) and the
 SDC's clock uncertainty. Block, no OCV is the same path without derating and
 uncertainty, which the model leaves out, so the chip must apply its own.
 Setup and hold count from the port to the capture edge, clock to output from
-the launch edge, at the port load of the SDC. The model has one clock to
-output value per edge, the latest, and a hold check at the chip uses it too.
+the launch edge. The model has one clock to output value per edge, the
+latest, and a hold check at the chip uses it too.
+
+An output is compared at the SDC's load plus the port's wire in the block.
+The chip's timing reads the model's table at the model's pin capacitance (the
+port's wire, written by write_timing_model) plus its own load. OpenSTA, timing
+the block with extracted parasitics, loads a port's driver with the larger of
+its wire and its set_load instead, so the block is timed here with a load of
+the SDC's figure plus the wire.
 
 """
 
@@ -49,6 +61,16 @@ def group(text, start):
 
 def numbers(text):
     return [float(value) for value in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text)]
+
+
+def pin_capacitance(library, port):
+    start = library.find(f'pin("{port}")')
+    if start < 0:
+        sys.exit(f"model_check: no pin {port} in the model")
+    found = re.search(r"capacitance : ([0-9.eE-]+);", group(library, start))
+    if found is None:
+        sys.exit(f"model_check: no capacitance at pin {port} in the model")
+    return float(found.group(1))
 
 
 def model_value(library, port, clock, kind, load):
@@ -86,16 +108,29 @@ def main(folder, corners):
     for corner in corners.split():
         library = (folder / f"skc_{corner}.lib").read_text()
         for line in (folder / "work" / f"block_{corner}.txt").read_text().splitlines():
-            kind, port, clock, load, signed_off, nominal = line.split()
-            load, signed_off, nominal = float(load), float(signed_off), float(nominal)
-            model = model_value(library, port, clock, kind, load)
+            fields = line.split()
+            if len(fields) != 7:
+                sys.exit(f"model_check: unparsed line in block_{corner}.txt: {line}")
+            kind, port, clock, load, wire, signed_off, nominal = fields
+            load, wire, signed_off, nominal = float(load), float(wire), float(signed_off), float(nominal)
             label = f"{port} {LABELS[kind]} ({clock}"
-            label += f", {load * 1000:.0f} fF)" if kind.endswith("output") else ")"
+            at = load
+            if kind.endswith("output"):
+                pin = pin_capacitance(library, port)
+                at = load + pin
+                label += f", {load * 1000:.0f} + {pin * 1000:.1f} fF)"
+                if kind == "late_output" and abs(pin - wire) > TOLERANCE_PF:
+                    failures.append(f"{corner} {port}: model pin capacitance {pin * 1000:.2f} fF, "
+                                    f"port wire in the block {wire * 1000:.2f} fF")
+            else:
+                label += ")"
+            model = model_value(library, port, clock, kind, at)
             rows.append((corner, label, model, signed_off, model - signed_off, nominal, model - nominal))
             if kind != "early_output" and abs(model - nominal) > TOLERANCE_NS:
                 failures.append(f"{corner} {label}: model {model:.3f} ns, block {nominal:.3f} ns")
 
-    header = ("Corner", "Port arc", "Model", "Block", "Model - block", "Block, no OCV", "Model - block, no OCV")
+    header = ("Corner", "Port arc (clock, load + wire)", "Model", "Block", "Model - block", "Block, no OCV",
+              "Model - block, no OCV")
     widths = [max(len(header[i]), *(len(f"{row[i]:.3f}" if isinstance(row[i], float) else row[i]) for row in rows))
               for i in range(len(header))]
     lines = ["  ".join(title.ljust(width) for title, width in zip(header, widths))]
@@ -109,9 +144,46 @@ def main(folder, corners):
     for failure in failures:
         print(f"FAIL  {failure}")
     if failures:
-        sys.exit(f"model_check: {len(failures)} arcs differ from the block by more than {TOLERANCE_NS} ns")
+        sys.exit(f"model_check: {len(failures)} arcs differ from the block by more than {TOLERANCE_NS} ns "
+                 f"or {TOLERANCE_PF * 1000} fF")
     return report
 
 
+def selftest(folder, corners):
+    """The check must fail on models 20 ps late and on a wrong pin capacitance."""
+    def late(text):
+        def shift(match):
+            values = ",".join(f"{float(value) + 0.020:.5f}" for value in match.group(2).split(","))
+            return f'{match.group(1)}values("{values}")'
+        return re.sub(r'((?:cell_rise|cell_fall|rise_constraint|fall_constraint)\([^)]*\) \{\s*'
+                      r'(?:index_1\("[^"]*"\);\s*)?)values\("([^"]*)"\)', shift, text)
+
+    def heavy(text):
+        return re.sub(r'(pin\("reg_ack"\) \{\s*direction : output;\s*capacitance : )([0-9.]+)',
+                      lambda match: f"{match.group(1)}{float(match.group(2)) + 0.002:.4f}", text)
+
+    folder = Path(folder)
+    for name, edit in (("models 20 ps late", late), ("reg_ack 2 fF heavier", heavy)):
+        with tempfile.TemporaryDirectory() as scratch:
+            scratch = Path(scratch)
+            shutil.copytree(folder / "work", scratch / "work")
+            for corner in corners.split():
+                text = (folder / f"skc_{corner}.lib").read_text()
+                changed = edit(text)
+                if changed == text:
+                    sys.exit(f"model_check self-test: {name} changed nothing in skc_{corner}.lib")
+                (scratch / f"skc_{corner}.lib").write_text(changed)
+            try:
+                main(scratch, corners)
+            except SystemExit as failed:
+                print(f"model_check self-test: {name}: fails as it should ({failed})")
+                continue
+            sys.exit(f"model_check self-test: {name}: passed, so the check cannot see it")
+
+
 if __name__ == "__main__":
-    main(*sys.argv[1:])
+    arguments = sys.argv[1:]
+    if arguments and arguments[0] == "--selftest":
+        selftest(*arguments[1:])
+        arguments = arguments[1:]
+    main(*arguments)

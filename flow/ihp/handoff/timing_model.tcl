@@ -11,7 +11,8 @@ load_corners $corner
 # write_timing_model counts a driving cell on a clock port into every arc,
 # and adds a port load to the clock-to-output tables on top of their own load
 # axis, so neither is in the SDC that the model is written from. The loads
-# come back for the block's own timing below.
+# come back for the block's own timing, in a session of its own
+# (block_timing.tcl).
 set in [open $::env(HANDOFF_SDC)]
 set text [read $in]
 close $in
@@ -29,61 +30,33 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
+# Wire of each output port that model_check compares: the capacitance that
+# the port's driver sees with no load at the port, read before anything else
+# is timed. The model gives the same figure as the port's pin capacitance,
+# which the chip's timing adds to its own load.
+set out [open $::env(HANDOFF_WORK)/port_wire_$corner.txt w]
+foreach port {pix_out_data[0] reg_ack} {
+  sta::redirect_string_begin
+  report_checks -to [get_ports $port] -path_delay max -fields {cap} -digits 5
+  set report [sta::redirect_string_end]
+  set previous ""
+  set wire ""
+  foreach line [split $report \n] {
+    if {[regexp "\\s[regsub -all {[][]} $port {\\&}] \\(out\\)\$" $line]} {
+      if {![regexp {^\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[\^v] } $previous -> wire]} {
+        error "port wire: no load at the driver of $port in: $previous"
+      }
+      break
+    }
+    set previous $line
+  }
+  if {$wire eq ""} {
+    error "port wire: no path to $port"
+  }
+  puts "port wire: $port [format %.4f $wire] pF"
+  puts $out "$port $wire"
+}
+close $out
+
 set model $::env(HANDOFF_DIR)/skc_$corner.lib
 write_timing_model -library_name skc_$corner -cell_name skc $model
-
-# Block timing of a few ports at the SDC's loads, for skc_model_check.txt
-read_sdc $::env(HANDOFF_WORK)/model_loads.sdc
-
-# Setup and hold count from the port to the capture edge, as the model's
-# checks do (the next edge for setup, the same edge for hold), and the
-# outputs from the launch edge at time 0.
-proc port_timing {kind port} {
-  switch $kind {
-    setup { set options [list -from [get_ports $port] -path_delay max] }
-    hold { set options [list -from [get_ports $port] -path_delay min] }
-    late_output { set options [list -to [get_ports $port] -path_delay max] }
-    early_output { set options [list -to [get_ports $port] -path_delay min] }
-  }
-  report_checks {*}$options -format full_clock_expanded -digits 3
-  set end [lindex [find_timing_paths {*}$options] 0]
-  if {$end eq ""} {
-    error "no $kind path at $port"
-  }
-  if {$kind in {late_output early_output}} {
-    return [list [get_name [$end target_clk]] [expr {[$end data_arrival_time] * 1e9}]]
-  }
-  set path [$end path]
-  set data [expr {[$path arrival] - [[$path start_path] arrival]}]
-  set edge [expr {$kind eq "setup" ? [get_property [$end target_clk] period] * 1e-9 : 0.0}]
-  set required [expr {[$end data_required_time] - $edge}]
-  set margin [expr {$kind eq "setup" ? $data - $required : $required - $data}]
-  return [list [get_name [$end target_clk]] [expr {$margin * 1e9}]]
-}
-
-set ports {
-  setup pix_in_data[0]
-  hold pix_in_data[0]
-  late_output pix_out_data[0]
-  early_output pix_out_data[0]
-  setup reg_addr[0]
-  hold reg_addr[0]
-  late_output reg_ack
-  early_output reg_ack
-}
-set figures {}
-foreach {kind port} $ports {
-  lassign [port_timing $kind $port] clock signed_off
-  set load [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e12}]
-  dict set figures "$kind $port" [list $clock $load $signed_off]
-}
-
-# The same without on-chip variation and uncertainty, which the model leaves out
-unset_timing_derate
-set_clock_uncertainty 0 [all_clocks]
-set table [open $::env(HANDOFF_WORK)/block_$corner.txt w]
-foreach {kind port} $ports {
-  lassign [port_timing $kind $port] clock nominal
-  puts $table [format "%s %s %s %.4f %.4f %.4f" $kind $port {*}[dict get $figures "$kind $port"] $nominal]
-}
-close $table
