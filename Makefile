@@ -92,11 +92,11 @@ route: cts
 	  cp $(FLOW_RESULTS)/5_route.odb $(RESULTS)/routed.odb)
 
 # Post-route ECO: rounds of check and repair against parasitics extracted
-# from the routes (flow/ihp/eco.tcl). A round that repairs leaves the guides
-# without wires, and ORFS's detailed route and filler steps route the block
-# again. The stage fails if a round's repair ran on a net without parasitics
+# from the routes (flow/ihp/eco_extract.tcl, then flow/ihp/eco.tcl). A round
+# that repairs routes again only the nets it changed and keeps every other
+# wire. The stage fails if a round's repair ran on a net without parasitics
 # (EST-0027), or if misses are left after the last round.
-ECO_INPUTS := $(RESULTS)/routed.odb $(SDC) scripts/check_eco_log.sh $(addprefix flow/ihp/, sdc_strict.tcl eco.tcl)
+ECO_INPUTS := $(RESULTS)/routed.odb $(SDC) scripts/check_eco_log.sh $(addprefix flow/ihp/, sdc_strict.tcl eco_extract.tcl eco.tcl)
 ECO_ROUNDS := $(shell awk '$$2 == "SKC_ECO_ROUNDS" { print $$4 }' $(CONFIG))
 ECO_LOGS := $(WORK)/logs/ihp-sg13g2/skc/base
 
@@ -105,14 +105,12 @@ eco: route
 	  cp $(RESULTS)/routed.odb $(FLOW_RESULTS)/5_eco_input.odb; \
 	  cp $(SDC) $(FLOW_RESULTS)/5_eco.sdc; \
 	  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract_$$round \
+	      SKC_ECO_ROUND=$$round; \
 	    $(ORFS) run RUN_SCRIPT=$(abspath flow/ihp/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_$$round \
 	      SKC_ECO_ROUND=$$round; \
 	    scripts/check_eco_log.sh $(ECO_LOGS)/5_4_eco_$$round.log; \
 	    [ "$$(cat $(FLOW_RESULTS)/5_eco_status)" = clean ] && break; \
-	    rm -f $(addprefix $(FLOW_RESULTS)/, 5_2_route.odb 5_3_fillcell.odb 5_route.odb); \
-	    $(ORFS) do-5_2_route do-5_3_fillcell do-5_route; \
-	    cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_eco_$$round.log; \
-	    cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_eco_input.odb; \
 	  done; \
 	  [ "$$(cat $(FLOW_RESULTS)/5_eco_status)" = clean ]; \
 	  cp $(FLOW_RESULTS)/5_eco_input.odb $(RESULTS)/eco.odb)

@@ -1,14 +1,15 @@
-# Post-route ECO, one round on the routed database
+# Post-route ECO, second half of a round: check, repair and route again
 #
 # Run through ORFS's "run" target, so the flow's environment is set. The
-# Makefile's eco stage puts the round's routed database in as
-# 5_eco_input.odb and the project's SDC as 5_eco.sdc, and runs up to
-# SKC_ECO_ROUNDS rounds. Each round extracts the routes at sign-off's corners
-# and checks them against the acceptance margins. A round that passes writes
-# 5_eco_status "clean" and changes nothing. Otherwise it repairs, routes the
-# changed nets globally again (incrementally) and leaves 5_1_grt.odb, with
-# the guides and no signal wires, for ORFS's own detailed route and filler
-# steps. The last round fails on any miss.
+# Makefile's eco stage puts the routed database in as 5_eco_input.odb and the
+# project's SDC as 5_eco.sdc, and runs up to SKC_ECO_ROUNDS rounds. Each
+# round first extracts the routes at sign-off's corners in a session of its
+# own (eco_extract.tcl); this one reads that SPEF and checks the routes
+# against the acceptance margins. A round that passes writes 5_eco_status
+# "clean" and changes nothing. Otherwise it repairs, takes the wires off the
+# nets that the repair changed, routes them again (globally, incrementally,
+# then in detail, with every other wire kept), and writes the result as the
+# next round's 5_eco_input.odb. The last round fails on any miss.
 #
 # Round 1 always repairs, since it also puts the delay cells in at the reset
 # and register-port inputs, once.
@@ -24,29 +25,14 @@ set rounds $::env(SKC_ECO_ROUNDS)
 set status_file $::env(RESULTS_DIR)/5_eco_status
 file delete -force $status_file
 
-# Routed parasitics
-# Sign-off extracts the slow corner with maximum and the fast corner with
-# minimum capacitance, from the same rules: its SPEF differs from a nominal
-# one only in the capacitance unit. Each corner reads a copy of the nominal
-# SPEF with its own unit.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $::env(OBJECTS_DIR)/5_eco_round$round.spef
-write_spef $spef
+# Routed parasitics, from eco_extract.tcl
 set corner_spefs {}
 foreach corner {slow fast} {
-  set scale $::env(SKC_[string toupper $corner]_C_SCALE)
-  set in [open $spef]
-  set text [read $in]
-  close $in
-  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
-    error "$spef has no capacitance unit of 1 PF"
+  set path $::env(OBJECTS_DIR)/5_eco_round${round}_$corner.spef
+  if {![file exists $path]} {
+    error "ECO round $round: no $path (eco_extract.tcl)"
   }
-  set corner_spef $::env(OBJECTS_DIR)/5_eco_round${round}_$corner.spef
-  set out [open $corner_spef w]
-  puts -nonewline $out $text
-  close $out
-  dict set corner_spefs $corner $corner_spef
+  dict set corner_spefs $corner $path
 }
 proc read_routed_parasitics {spefs} {
   dict for {corner path} $spefs {
@@ -257,25 +243,28 @@ repair_timing -setup -setup_margin $::env(SKC_ECO_SETUP_MARGIN) -skip_buffer_rem
 repair_timing -hold -hold_margin $::env(SKC_ECO_HOLD_MARGIN) -verbose
 
 # Legalize the new and changed cells only
-set moving 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr moving
-    continue
+proc legalize_changed {before} {
+  set moving 0
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr moving
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  puts "ECO: $moving new or resized cells to legalize"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 }
-puts "ECO: $moving new or resized cells to legalize"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed $before
 
 global_route -end_incremental
 global_connect
@@ -284,6 +273,53 @@ global_connect
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 global_connect
 check_placement -verbose
+
+# A diode is a load, and can take a net over its fanout limit after the
+# repair above (run r10: two diodes beside seven clock-gate inputs on a
+# buf_2, a fanout of 9 against 8). Such a net's other loads go behind a
+# buffer beside the driver, and its diodes stay on the driver.
+proc fanout_over {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\d+\s+\d+\s+.*\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set over [fanout_over]
+if {[llength $over] > 0} {
+  global_route -start_incremental
+  set index 0
+  foreach name $over {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "ECO: fanout over its limit at $name, which is not a cell's pin"
+    }
+    set net [get_nets -of_objects $pin]
+    set loads {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {![string match "sg13g2_antenna*" [get_property [get_cells -of_objects $load] ref_name]]} {
+        lappend loads $load
+      }
+    }
+    lassign [location_of $pin] x y
+    [sta::sta_to_db_net $net] setDoNotTouch 0
+    incr index
+    insert_buffer -buffer_cell $::env(SKC_ECO_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name eco${round}_fanout_$index -net_name eco${round}_fanout_${index}_net
+    puts "ECO: $name over its fanout limit after the antenna repair, [llength $loads] loads buffered"
+  }
+  legalize_changed $before
+  global_route -end_incremental
+  global_connect
+  if {[llength [fanout_over]] > 0} {
+    error "ECO: fanout still over its limit at [join [fanout_over] {, }]"
+  }
+}
 
 # Nets changed: every net of a cell that was added, removed, resized, moved
 # or reconnected
@@ -313,13 +349,13 @@ dict for {name record} $before {
   }
 }
 
-# Every signal wire goes, the guides stay. Routing again only the changed
-# nets, with the others' wires kept, was tried on run d1's database: ORFS's
-# detailed route step began with 315,830 violations (shorts and minimum area
-# against the kept wires) and still had 313,807 after three iterations.
+# Route again only the changed nets: their wires go, every other wire and
+# guide stays, and the detailed router routes the nets that have guides and
+# no wires.
 set stripped 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
     continue
   }
   set wire [$net getWire]
@@ -328,9 +364,33 @@ foreach net [$block getNets] {
     incr stripped
   }
 }
-puts "ECO round $round: [dict size $touched] nets changed, wires of $stripped nets taken off, to be routed again from the guides"
+puts "ECO round $round: [dict size $touched] nets changed, wires of $stripped nets taken off, routed again"
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+set drc_report $::env(REPORTS_DIR)/5_eco_route_drc_$round.rpt
+file delete -force $drc_report
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+detailed_route {*}$route_args
+# Antennas on the new routes, as ORFS's detailed route step repairs them
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+if {[file exists $drc_report] && [file size $drc_report] > 0} {
+  error "ECO round $round: the detailed route left violations, see $drc_report"
+}
+if {![design_is_routed]} {
+  error "ECO round $round: unrouted nets after the detailed route"
+}
+
+# Fill again, after the route as in ORFS's steps, so that the diodes of the
+# antenna repair above find room
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_eco_input.odb
 set out [open $status_file w]
 puts $out repaired
 close $out
