@@ -168,10 +168,10 @@ has the test or run that covers it.
    * - I9
      - After its repair the ECO routed the block again and no step checked that route, which sign-off then failed.
      - High
-     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Routing only the changed nets was tried and did not converge (315,830 violations against the kept wires), so each round routes the block again and the next round checks it.
-     - Runs r8 and r9
+     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Since c8a722e the round extracts in a session of its own and routes again only the changed nets (the earlier failure to converge came from extracting in the routing session), and a net that antenna diodes take over its fanout limit is buffered.
+     - Runs r8, r9 and r10 (full re-route each round); trial e1 (partial route, r8's database)
    * - I10
      - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
      - Medium
-     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on, so builds differ machine to machine, not run to run. The release commit was built at 8 and at 4 threads (r8, r9), which also differ from the tree on.
-     - Runs d1, d2, r8 and r9
+     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. Margin is shown instead on two builds of the release inputs, r10 and r9, both SIGNOFF PASS.
+     - Runs d1, d2, r8a, r9 and r10

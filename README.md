@@ -15,19 +15,19 @@ flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 SIGNOFF PASS, but a clean `make signoff` of the same flow inputs on another
 machine of the same kind (run b1) gave SIGNOFF FAIL: setup -0.170 ns, one
 capacitance and two slew pins over (`runs/b1_signoff.txt`). Release 1.0.1
-(below) answers it with a readback copy of each kernel read register, an ECO
-that repairs with wires on every net and checks its own route in rounds,
-and clock estimates on Metal5's rules. It is **not signed off yet**: the first clean build of 4625497 (r8a) passed
-electrical but missed hold by 8 ps on four register-port inputs in shift
-mode. The build with the fix (r8, 73b5e52) passed every sign-off group that
-had finished when this was written (setup +0.209 ns, hold +0.0786 ns,
-electrical, routing, LVS, IR), with the DRC decks, the own checks and the
-sky130 comparison still running, its hand-off model check failed on one
-arc by 26 ps, and the release run on its database passed 29 groups and
-failed only the comparison with the recorded figures, which were still
-r7's. The second build (r9, 4 threads) was in its sign-off run.
-Release 1.0.1 is not tagged. The targets below are release 1.0's, from r7,
-with r8's figures in `runs/runs.rst`.
+answers it with a readback copy of each kernel read register, an ECO that
+repairs with wires on every net and checks its own route in rounds, and
+clock estimates on Metal5's rules. Its clean build r10 (flow inputs of
+73b5e52, 8 threads, empty build folder) gave **SIGNOFF PASS** (setup
++0.205 ns, hold +0.0814 ns, no electrical pin over), and the build of the
+same inputs at 4 threads (r9) gave SIGNOFF PASS too (+0.212 and
++0.0676 ns). The sky130 comparison passed on both, and `make handoff`
+passed on r10. **Release 1.0.1 is not tagged:** one own check fails on
+both builds. The floorplan's utilization is 57.13% against the check's
+ceiling of 57.0%, because the readback copies (192 scan flops, 13,587 um2)
+went into an outline that is fixed at RTL freeze (the die is at the
+specification's maximum). The ceiling was not raised. The release run
+(`signoff run --release`) on r10's database has not run yet.
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)).
@@ -41,10 +41,11 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.1 build) | 8.51 ns, setup met | +0.209 ns worst slack (sign-off's timing reports; the run's verdict was not in when recorded) | r8 sign-off | 73b5e52 |
-| Hold, slow and fast corners (release 1.0.1 build) | met | +0.0786 ns worst (fast); r8a missed by 8.1 ps in shift mode before the fix | r8 sign-off; r8a | 73b5e52; 4625497 |
-| Clock insertion and skew (release 1.0.1 build) | at most 3.0 ns and 0.6 ns | 2.538 ns and 0.248 ns slow, 1.107 ns and 0.108 ns fast, with sign-off's SPEF | r8, `scripts/clock_report.tcl` by hand | 73b5e52 |
-| Slew, capacitance, fanout (release 1.0.1 build) | Liberty's limits | sign-off's electrical group passed, 19 of 19; worst slew 1.909 ns against 2.507 ns | r8 sign-off | 73b5e52 |
+| Core clock, slow corner (release 1.0.1 build) | 8.51 ns, setup met | +0.205 ns worst slack (r9: +0.212 ns) | r10 sign-off | 73b5e52 flow inputs (b127460) |
+| Hold, slow and fast corners (release 1.0.1 build) | met | +0.0814 ns worst (fast, both modes); r9 +0.0676 ns | r10 sign-off | 73b5e52 flow inputs (b127460) |
+| Clock insertion and skew (release 1.0.1 build) | at most 3.0 ns and 0.6 ns | 2.548 ns and 0.251 ns slow, 1.112 ns and 0.111 ns fast, with sign-off's SPEF | r10, own clock check | 73b5e52 flow inputs (b127460) |
+| Slew, capacitance, fanout (release 1.0.1 build) | Liberty's limits | 0 pins over at every corner; worst capacitance 259.9 fF against 300 fF | r10 sign-off | 73b5e52 flow inputs (b127460) |
+| Utilization at the floorplan (release 1.0.1 build) | own check: 52% to 57% with scan flops | **57.13%, FAIL** (readback copies; outline fixed at RTL freeze); 61.51% routed | r10 and r9, `scripts/utilization.tcl` | 73b5e52 flow inputs (b127460) |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -89,7 +90,13 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. `signoff/pending` holds no row: r8's finished groups all passed, and its DRC decks had no verdict when recorded, so no miss is known to list.
+Open or known. `signoff/pending` holds no row: r9 and r10 passed every sign-off group.
+
+- Own check `scripts/utilization.tcl` fails on r9 and r10: 57.13% at the
+  floorplan against its 57.0% ceiling (see above). Release 1.0.1 waits on
+  it: the copies need less area, or the outline a new sizing.
+- The release run on r10's database and CI on the latest commits were not
+  run before the session ended.
 
 
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
@@ -99,14 +106,15 @@ Open or known. `signoff/pending` holds no row: r8's finished groups all passed, 
   regions in front of each bank's pins were tried five ways and not taken:
   they split the keystone evaluator, whose accumulators then missed setup by
   up to 0.985 ns, or the placer stopped (`runs/runs.rst`, Release 1.0.1).
-- The ECO routes the whole block again in each round. Routing only the
-  changed nets and keeping the other wires was tried and did not converge
-  (315,830 violations against the kept wires at the start), so each round's
-  route is checked by the next round instead.
-- Builds on two machines of the same kind differ from the clock tree on
-  (runs b1, d1, d2). Builds on this machine repeat exactly at a fixed thread
-  count; a different thread count changes the build from the clock tree on
-  too (runs r8 and r9).
+- The ECO now routes only the nets it changed (c8a722e, after r10): the
+  earlier trials failed because extraction in the same session rewrote the
+  wires. Tried on r8's routed database (trial e1, clean in two rounds); no
+  full build or sign-off has used it yet, and its fanout repair after
+  antenna diodes has not run on a real case.
+- Builds differ from the clock tree on, machine to machine (b1 against d1
+  and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
+  threads, differ from the tree step on, while d1 and d2 agreed. The thread
+  count changes it too (r9).
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
   1 in the same cycle as the correct one and never again before a reload.
@@ -149,7 +157,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | 73b5e52 (not tagged) | r8, r9 | r8a (4625497): SIGNOFF FAIL, hold -8.1 ps in shift mode at the fast corner. r8: every finished group passed (setup +0.209 ns, hold +0.0786 ns, clock spread 0.248 ns slow and 0.108 ns fast on sign-off's SPEF); DRC, own checks and comparison not finished when recorded | Hand-off model check failed on `reg_ack` (26 ps); r9 (4 threads) not yet judged. |
+| 1.0.1 | 73b5e52 flow inputs, built from b127460 (not tagged) | r10 (8 threads), r9 (4 threads) | SIGNOFF PASS on r10 (+0.205 ns setup, +0.0814 ns hold) and on r9 (+0.212, +0.0676); r8a (4625497) failed hold by 8.1 ps in shift mode before the fix | Own utilization check fails on both (57.13% against 57.0%); sky130 comparison and hand-off pass on r10; release run not yet run. Not tagged. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
