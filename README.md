@@ -57,7 +57,7 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-Every figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.1 build come from runs r10 and r9 (`runs/r10_signoff.txt`, `runs/r9_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
@@ -83,6 +83,7 @@ Closed:
   Metal4 north-south with a rule of double width and spacing, balancing by
   script (`doc/plan.rst`, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
+- Sign-off of release 1.0.1's flow inputs: SIGNOFF PASS on r10 and r9, sky130 comparison PASS on both, `make handoff` passed on r10 (`runs/r10_handoff.txt`).
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
   and the DRC decks (`runs/r7_signoff.txt`), and the release run on the same
