@@ -27,7 +27,8 @@ both builds. The floorplan's utilization is 57.13% against the check's
 ceiling of 57.0%, because the readback copies (192 scan flops, 13,587 um2)
 went into an outline that is fixed at RTL freeze (the die is at the
 specification's maximum). The ceiling was not raised. The release run
-(`signoff run --release`) on r10's database has not run yet.
+(`signoff run --release`) on r10's database gave SIGNOFF PASS, 30 groups
+(`runs/r10_release.txt`).
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)).
@@ -96,8 +97,6 @@ Open or known. `signoff/pending` holds no row: r9 and r10 passed every sign-off 
 - Own check `scripts/utilization.tcl` fails on r9 and r10: 57.13% at the
   floorplan against its 57.0% ceiling (see above). Release 1.0.1 waits on
   it: the copies need less area, or the outline a new sizing.
-- The release run on r10's database and CI on the latest commits were not
-  run before the session ended.
 
 
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
@@ -158,7 +157,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | 73b5e52 flow inputs, built from b127460 (not tagged) | r10 (8 threads), r9 (4 threads) | SIGNOFF PASS on r10 (+0.205 ns setup, +0.0814 ns hold) and on r9 (+0.212, +0.0676); r8a (4625497) failed hold by 8.1 ps in shift mode before the fix | Own utilization check fails on both (57.13% against 57.0%); sky130 comparison and hand-off pass on r10; release run not yet run. Not tagged. |
+| 1.0.1 | 73b5e52 flow inputs, built from b127460 (not tagged) | r10 (8 threads), r9 (4 threads) | SIGNOFF PASS on r10 (+0.205 ns setup, +0.0814 ns hold) and on r9 (+0.212, +0.0676); r8a (4625497) failed hold by 8.1 ps in shift mode before the fix | Own utilization check fails on both (57.13% against 57.0%); sky130 comparison, hand-off and the release run (`runs/r10_release.txt`) pass on r10. Not tagged. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
