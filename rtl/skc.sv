@@ -82,7 +82,8 @@ module skc #(
   logic [1:0]   kern_bank;
   logic [7:0]   kern_phase;
   logic [47:0]  kern_wdata;
-  logic [47:0]  kern_rdata;
+  logic         kern_high;
+  logic [23:0]  kern_rdata;
   logic         kern_done;
   logic         dp_busy;
   logic         smile_clamp;
@@ -239,6 +240,7 @@ module skc #(
     .kern_we(kern_we),
     .kern_bank(kern_bank),
     .kern_phase(kern_phase),
+    .kern_high(kern_high),
     .kern_wdata(kern_wdata),
     .kern_rdata(kern_rdata),
     .kern_done(kern_done),
@@ -267,6 +269,7 @@ module skc #(
     .kern_we(kern_we),
     .kern_bank(kern_bank),
     .kern_phase(kern_phase),
+    .kern_high(kern_high),
     .kern_wdata(kern_wdata),
     .kern_rdata(kern_rdata),
     .kern_done(kern_done),

@@ -21,8 +21,9 @@ module skc_datapath #(
   input  logic         kern_we,
   input  logic [1:0]   kern_bank,
   input  logic [7:0]   kern_phase,
+  input  logic         kern_high,
   input  logic [47:0]  kern_wdata,
-  output logic [47:0]  kern_rdata,
+  output logic [23:0]  kern_rdata,
   output logic         kern_done,
   output logic         busy,
   output logic         smile_clamp,
@@ -75,6 +76,7 @@ module skc_datapath #(
   logic              access_we;
   logic [1:0]        access_bank;
   logic [7:0]        access_phase;
+  logic              access_high;
   logic [47:0]       access_wdata;
   logic [3:0]        bank_en;
   logic [3:0]        bank_we;
@@ -82,7 +84,7 @@ module skc_datapath #(
   logic [7:0]        stream_addr [4];
   logic [3:0]        stream_en;
   logic [47:0]       bank_rdata [4];
-  logic [47:0]       bank_copy [4];
+  logic [23:0]       bank_copy [4];
 
   // Row read, 512 beats from row_start
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,6 +280,7 @@ module skc_datapath #(
       access_we <= kern_we;
       access_bank <= kern_bank;
       access_phase <= kern_phase;
+      access_high <= kern_high;
       access_wdata <= kern_wdata;
     end
     if (access[3] && !access_we) begin
@@ -306,6 +309,7 @@ module skc_datapath #(
       .we    (bank_we[b]),
       .addr  (bank_addr[b]),
       .wdata (access_wdata),
+      .high  (access_high),
       .rdata (bank_rdata[b]),
       .rdata_copy (bank_copy[b])
     );

@@ -38,8 +38,9 @@ module skc_regs (
   output logic         kern_we,
   output logic [1:0]   kern_bank,
   output logic [7:0]   kern_phase,
+  output logic         kern_high,
   output logic [47:0]  kern_wdata,
-  input  logic [47:0]  kern_rdata,
+  input  logic [23:0]  kern_rdata,
   input  logic         kern_done,
   input  logic         dp_busy,
   input  logic         smile_clamp,
@@ -77,7 +78,6 @@ module skc_regs (
   logic [8:1]  sticky_set;
   logic [8:1]  sticky_clear;
   logic [31:0] frames;
-  logic        kern_high_half;
   logic [23:0] kern_taps_high;
   logic [23:0] kern_taps_low;
 
@@ -156,7 +156,7 @@ module skc_regs (
     if (start)
       rdata <= read_value;
     else if ((port == KERNEL) && kern_done)
-      rdata <= {8'd0, kern_high_half ? kern_rdata[47:24] : kern_rdata[23:0]};
+      rdata <= {8'd0, kern_rdata};
   end
 
   // CTRL
@@ -262,7 +262,7 @@ module skc_regs (
       kern_we <= we;
       kern_bank <= addr[10:9];
       kern_phase <= addr[8:1];
-      kern_high_half <= addr[0];
+      kern_high <= addr[0];
       kern_taps_high <= wdata[23:0];
     end
   end

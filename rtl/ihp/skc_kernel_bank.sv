@@ -5,8 +5,9 @@ module skc_kernel_bank (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
+  input  logic        high,
   output logic [47:0] rdata,
-  output logic [47:0] rdata_copy
+  output logic [23:0] rdata_copy
 );
 
   logic [47:0] dout;
@@ -37,11 +38,12 @@ module skc_kernel_bank (
   end
 
   // Its copy for the register port, so that the multipliers' operand
-  // registers drive the multipliers alone
+  // registers drive the multipliers alone: the half word that the access reads
   skc_kernel_copy u_copy (
-    .clk(clk),
-    .d  (dout),
-    .q  (rdata_copy)
+    .clk (clk),
+    .high(high),
+    .d   (dout),
+    .q   (rdata_copy)
   );
 
 endmodule

@@ -5,8 +5,9 @@ module skc_kernel_bank (
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [47:0] wdata,
+  input  logic        high,
   output logic [47:0] rdata,
-  output logic [47:0] rdata_copy
+  output logic [23:0] rdata_copy
 );
 
   // Only 24 bits of each macro hold taps, and the second read port is left open
@@ -54,9 +55,10 @@ module skc_kernel_bank (
 
   // Its copy for the register port, as in the IHP wrapper
   skc_kernel_copy u_copy (
-    .clk(clk),
-    .d  ({dout_high[23:0], dout_low[23:0]}),
-    .q  (rdata_copy)
+    .clk (clk),
+    .high(high),
+    .d   ({dout_high[23:0], dout_low[23:0]}),
+    .q   (rdata_copy)
   );
 
 endmodule

@@ -187,12 +187,17 @@ content of its inputs changes.
 
 The RTL was frozen at the RTL of ca2a857 (`rtl/`, reach R = 8), which every
 run from p2 to r7 was built from. From there an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. One change
-has been made since: the kernel banks' readback copy (`rtl/skc_kernel_copy.sv`,
-4625497), for the failure of run b1, where a kernel read register's one net
-fed both its multiplier and the register port across the die. It adds 192
-flops, changes no cycle of the function, and the outline was not resized
-for it.
+from a report, a review or a failing test, named in its commit. Two changes
+have been made since, and the outline was not resized for either. The
+kernel banks' readback copy (`rtl/skc_kernel_copy.sv`, 4625497), for the
+failure of run b1, where a kernel read register's one net fed both its
+multiplier and the register port across the die: it added 192 flops and
+took the floorplan's utilization to 57.13%, over the own check's ceiling of
+57.0% (runs r9 and r10). The copy was then cut to the 24-bit half word that
+a register read returns, chosen by the access's address bit 0 in front of
+the copy, beside the bank, in place of the half select in the register
+file: 96 flops, and 56.82% at the floorplan (`make floorplan` on the
+change). Neither change alters a cycle of the function.
 
 The outline comes from the frozen netlist: 526,758 um2 of standard cells
 (synthesis without ABC's buffers) and 761,720 um2 of macros at 53% of the core,
