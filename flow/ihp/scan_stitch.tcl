@@ -149,8 +149,19 @@ proc output_net {inst} {
 
 set index 0
 foreach chain $chains {
+  # A chain that would end on a sampling flop ends on the nearest unit before
+  # it that doesn't (the serpentine puts several sampling flops of one
+  # register together, such as the register port's staging registers).
   if {[dict exists $first_stage [lindex $chain end end]]} {
-    set chain [concat [lrange $chain 0 end-2] [list [lindex $chain end] [lindex $chain end-1]]]
+    set last [llength $chain]
+    for {set k [expr {$last - 2}]} {$k >= 0} {incr k -1} {
+      if {![dict exists $first_stage [lindex $chain $k end]]} {
+        break
+      }
+    }
+    if {$k >= 0} {
+      set chain [concat [lreplace $chain $k $k] [list [lindex $chain $k]]]
+    }
   }
   set flops [concat {*}$chain]
   if {[dict exists $first_stage [lindex $flops end]]} {
