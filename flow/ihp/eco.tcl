@@ -42,6 +42,46 @@ proc read_routed_parasitics {spefs} {
 read_routed_parasitics $corner_spefs
 report_parasitic_annotation
 
+# Open routes
+# The detailed router also rips up and reroutes wires of nets that the ECO
+# did not touch, and on r11 it left the scan clock trunk's net in two pieces
+# without a violation in its report. OpenRCX writes only the pieces that a
+# driver reaches, so a load without parasitics shows the open: OpenSTA lists
+# such a driver as partially unannotated, with the loads under it. The round
+# counts each as a miss and routes its net again.
+proc open_nets {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set nets {}
+  set count -1
+  set section ""
+  foreach line [split $text \n] {
+    if {[regexp {^Found ([0-9]+) partially unannotated drivers\.$} $line -> count]} {
+      set section partial
+    } elseif {[regexp {^Found ([0-9]+) unannotated drivers\.$} $line]} {
+      set section none
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> pin]} {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$slash < 0 || $inst eq "NULL"} {
+        error "ECO: no instance for the driver pin '$pin' of report_parasitic_annotation"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      lappend nets [$net getName]
+    } elseif {$section eq "partial" && ![regexp {^(  \S+)?$} $line]} {
+      error "ECO: unparsed line of report_parasitic_annotation: '$line'"
+    }
+  }
+  if {$count < 0 || [llength $nets] != $count} {
+    error "ECO: report_parasitic_annotation gave $count partially unannotated drivers, [llength $nets] read"
+  }
+  return $nets
+}
+set ::open_routes [open_nets]
+
 # Acceptance check
 proc eco_misses {} {
   set misses {}
@@ -52,6 +92,9 @@ proc eco_misses {} {
   }
   if {$hold < $::env(SKC_ECO_CHECK_HOLD)} {
     lappend misses [format "hold %.3f ns (at least %s)" $hold $::env(SKC_ECO_CHECK_HOLD)]
+  }
+  if {[llength $::open_routes] > 0} {
+    lappend misses "[llength $::open_routes] nets open: [join $::open_routes {, }]"
   }
   # Fanout counts whole loads, so it is held to its limit without a margin.
   set margin $::env(SKC_ECO_CHECK_ELECTRICAL)
@@ -347,6 +390,10 @@ dict for {name record} $before {
       dict set touched $net 1
     }
   }
+}
+# and each net that the routes left open
+foreach name $::open_routes {
+  dict set touched $name 1
 }
 
 # Route again only the changed nets: their wires go, every other wire and
