@@ -158,8 +158,8 @@ has the test or run that covers it.
    * - I7
      - The clean rebuild of release 1.0 (run b1) failed setup by 0.170 ns on a kernel read register whose one net fed the lane 0 spectral multiplier, placed west of its bank, and the register port's readback mux in the middle of the die (311.6 fF). The lane 0 spatial filter lay round the east kernel island, and two of its product bits broke the slew limit across it.
      - High
-     - Each kernel bank has a copy of its read register for the register port, so the operand registers drive their multipliers only. Placement regions in front of each bank's pins were tried five ways (t1 to t5) and not taken: with the filters held there, the keystone evaluator split and missed setup by up to 0.985 ns, and the placer stopped (RSZ-2008, GPL-0307) when it got a region too. The placement by data flow stays open.
-     - Runs r8 and r9; the trials in ``runs/runs.rst``, Release 1.0.1
+     - Each kernel bank has a copy beside it, for the register port, of the 24-bit half word that a register read returns (a0d809d; 48 bits a bank in 4625497, which broke the own utilization ceiling), so the operand registers drive their multipliers only. Placement regions in front of each bank's pins were tried five ways (t1 to t5) and not taken: with the filters held there, the keystone evaluator split and missed setup by up to 0.985 ns, and the placer stopped (RSZ-2008, GPL-0307) when it got a region too. The placement by data flow stays open.
+     - Runs r8, r9, r11 and r12; the trials in ``runs/runs.rst``, Release 1.0.1
    * - I8
      - The ECO repaired with no parasitics on the nets it made (EST-0027 before each repair), so a buffer was judged without its wire.
      - High
@@ -168,10 +168,10 @@ has the test or run that covers it.
    * - I9
      - After its repair the ECO routed the block again and no step checked that route, which sign-off then failed.
      - High
-     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Since c8a722e the round extracts in a session of its own and routes again only the changed nets (the earlier failure to converge came from extracting in the routing session), and a net that antenna diodes take over its fanout limit is buffered.
-     - Runs r8, r9 and r10 (full re-route each round); trial e1 (partial route, r8's database)
+     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Since c8a722e the round extracts in a session of its own and routes again only the changed nets (the earlier failure to converge came from extracting in the routing session), and a net that antenna diodes take over its fanout limit is buffered. Since f21550e each round also counts an open route as a miss (a driver that OpenSTA finds partially unannotated once the round's SPEF is read) and routes that net again: the partial route had left the scan clock trunk open in r11 and r12 and three core clock trunk nets in trial e2, with empty violation reports.
+     - Runs r8, r9 and r10 (full re-route each round); trials e1 and e2 (partial route, on r8's and r10's databases; e2 ran the buffering after antenna diodes); r11 and r12 (the open trunk found and routed again in round 2)
    * - I10
      - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
      - Medium
-     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. Margin is shown instead on two builds of the release inputs, r10 and r9, both SIGNOFF PASS.
-     - Runs d1, d2, r8a, r9 and r10
+     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. r11 and r12 (8 and 4 threads) equal each other to the byte through detailed placement and differ from the tree on. Margin is shown instead on two builds of the release inputs each time: r10 and r9, and r11 and r12.
+     - Runs d1, d2, r8a, r9, r10, r11 and r12
