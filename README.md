@@ -9,29 +9,28 @@ repository holds the IHP SG13G2 implementation at 117.5 MHz (8.51 ns), one
 flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 105 MHz whose output must match it beat for beat.
 
-![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r7)](runs/skc_layout.png)
+![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r11)](runs/skc_layout.png)
 
 **Release 1.0's sign-off did not hold on a clean rebuild.** Run r7 gave
 SIGNOFF PASS, but a clean `make signoff` of the same flow inputs on another
 machine of the same kind (run b1) gave SIGNOFF FAIL: setup -0.170 ns, one
 capacitance and two slew pins over (`runs/b1_signoff.txt`). Release 1.0.1
-answers it with a readback copy of each kernel read register, an ECO that
-repairs with wires on every net and checks its own route in rounds, and
-clock estimates on Metal5's rules. Its clean build r10 (flow inputs of
-73b5e52, 8 threads, empty build folder) gave **SIGNOFF PASS** (setup
-+0.205 ns, hold +0.0814 ns, no electrical pin over), and the build of the
-same inputs at 4 threads (r9) gave SIGNOFF PASS too (+0.212 and
-+0.0676 ns). The sky130 comparison passed on both, and `make handoff`
-passed on r10. **Release 1.0.1 is not tagged:** one own check fails on
-both builds. The floorplan's utilization is 57.13% against the check's
-ceiling of 57.0%, because the readback copies (192 scan flops, 13,587 um2)
-went into an outline that is fixed at RTL freeze (the die is at the
-specification's maximum). The ceiling was not raised. The release run
-(`signoff run --release`) on r10's database gave SIGNOFF PASS, 30 groups
-(`runs/r10_release.txt`).
+answers it with a readback copy beside each kernel bank (the half word that
+a register read returns), an ECO that repairs with wires on every net,
+routes again only the nets it changed and checks its own route in rounds,
+open routes included, and clock estimates on Metal5's rules. Its build r11
+(a clean clone of 28d985a with an empty build folder, 8 threads; the ECO,
+final and sign-off redone on f21550e after its first sign-off found one
+open net) gave **SIGNOFF PASS** (setup +0.2457 ns, hold +0.0703 ns, no
+electrical pin over), the own checks and the sky130 comparison passed
+(floorplan utilization 56.82% against the 57.0% ceiling), `make handoff`
+passed, and the release run on its database gave SIGNOFF PASS
+(`runs/r11_release.txt`).
+The same commit built at 4 threads (r12) is recorded in `runs/runs.rst`.
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
-regions ([runs/skc_clock.png](runs/skc_clock.png)).
+regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
+coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r11's.
 
 ## Targets and results
 
@@ -42,11 +41,13 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.1 build) | 8.51 ns, setup met | +0.205 ns worst slack (r9: +0.212 ns) | r10 sign-off | 73b5e52 flow inputs (b127460) |
-| Hold, slow and fast corners (release 1.0.1 build) | met | +0.0814 ns worst (fast, both modes); r9 +0.0676 ns | r10 sign-off | 73b5e52 flow inputs (b127460) |
-| Clock insertion and skew (release 1.0.1 build) | at most 3.0 ns and 0.6 ns | 2.548 ns and 0.251 ns slow, 1.112 ns and 0.111 ns fast, with sign-off's SPEF | r10, own clock check | 73b5e52 flow inputs (b127460) |
-| Slew, capacitance, fanout (release 1.0.1 build) | Liberty's limits | 0 pins over at every corner; worst capacitance 259.9 fF against 300 fF | r10 sign-off | 73b5e52 flow inputs (b127460) |
-| Utilization at the floorplan (release 1.0.1 build) | own check: 52% to 57% with scan flops | **57.13%, FAIL** (readback copies; outline fixed at RTL freeze); 61.51% routed | r10 and r9, `scripts/utilization.tcl` | 73b5e52 flow inputs (b127460) |
+| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2457 ns worst slack | r11 sign-off | f21550e (28d985a through the route) |
+| Hold, slow and fast corners (release 1.0.1) | met | +0.0703 ns worst (fast, both modes) | r11 sign-off | f21550e |
+| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.365 ns and 0.294 ns slow, 1.049 ns and 0.135 ns fast, with sign-off's SPEF | r11, own clock check | f21550e |
+| Slew, capacitance, fanout (release 1.0.1) | Liberty's limits | 0 pins over at every corner; worst capacitance 263.2 fF against 300 fF | r11 sign-off | f21550e |
+| Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r11, `scripts/utilization.tcl` | f21550e |
+| IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1155% (1.39 mV); 34.5 mW on the 48-row workload | r11 sign-off | f21550e |
+| sky130 output and timing (release 1.0.1) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r11, `scripts/compare_sky130.sh`, `make sky130` | f21550e |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -58,7 +59,7 @@ regions ([runs/skc_clock.png](runs/skc_clock.png)).
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.1 build come from runs r10 and r9 (`runs/r10_signoff.txt`, `runs/r9_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.1 come from run r11 (`runs/r11_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
@@ -84,7 +85,7 @@ Closed:
   Metal4 north-south with a rule of double width and spacing, balancing by
   script (`doc/plan.rst`, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
-- Sign-off of release 1.0.1's flow inputs: SIGNOFF PASS on r10 and r9, sky130 comparison PASS on both, `make handoff` passed on r10 (`runs/r10_handoff.txt`).
+- Release 1.0.1 (f21550e): SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
   and the DRC decks (`runs/r7_signoff.txt`), and the release run on the same
@@ -92,29 +93,26 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. `signoff/pending` holds no row: r9 and r10 passed every sign-off group.
-
-- Own check `scripts/utilization.tcl` fails on r9 and r10: 57.13% at the
-  floorplan against its 57.0% ceiling (see above). Release 1.0.1 waits on
-  it: the copies need less area, or the outline a new sizing.
-
+Open or known. `signoff/pending` holds no row: r11 passed every sign-off group.
 
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
   I7) is not done. Each lane's filters still lie where the placer puts them,
   the lane 0 spectral filter west of its kernel bank and the lane 0 spatial
-  filter round the east island (`runs/skc_units.png`, run r8). Placement
+  filter round the east island (`runs/skc_units.png`, run r11). Placement
   regions in front of each bank's pins were tried five ways and not taken:
   they split the keystone evaluator, whose accumulators then missed setup by
   up to 0.985 ns, or the placer stopped (`runs/runs.rst`, Release 1.0.1).
-- The ECO now routes only the nets it changed (c8a722e, after r10): the
-  earlier trials failed because extraction in the same session rewrote the
-  wires. Tried on r8's routed database (trial e1, clean in two rounds); no
-  full build or sign-off has used it yet, and its fanout repair after
-  antenna diodes has not run on a real case.
+- The ECO's partial route rips up and reroutes wires of nets that it did
+  not touch, and has left clock trunk nets open (r11, r12, trial e2) with
+  an empty violation report. Since f21550e each round counts an open route
+  as a miss and routes that net again, and in r11 and r12 one extra round
+  mended it; the stage fails if opens remain after four rounds. Why the
+  router breaks the trunks (nets with a non-default rule) was not found.
 - Builds differ from the clock tree on, machine to machine (b1 against d1
   and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
   threads, differ from the tree step on, while d1 and d2 agreed. The thread
-  count changes it too (r9).
+  count changes it too (r9); r11 and r12 (8 and 4 threads) equal each other
+  through detailed placement and differ from the tree on.
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
   1 in the same cycle as the correct one and never again before a reload.
@@ -157,7 +155,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | 73b5e52 flow inputs, built from b127460 (not tagged) | r10 (8 threads), r9 (4 threads) | SIGNOFF PASS on r10 (+0.205 ns setup, +0.0814 ns hold) and on r9 (+0.212, +0.0676); r8a (4625497) failed hold by 8.1 ps in shift mode before the fix | Own utilization check fails on both (57.13% against 57.0%); sky130 comparison, hand-off and the release run (`runs/r10_release.txt`) pass on r10. Not tagged. |
+| 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r11 (+0.2457 ns setup, +0.0703 ns hold) and on its database with `--release` | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
