@@ -25,8 +25,9 @@ open net) gave **SIGNOFF PASS** (setup +0.2457 ns, hold +0.0703 ns, no
 electrical pin over), the own checks and the sky130 comparison passed
 (floorplan utilization 56.82% against the 57.0% ceiling), `make handoff`
 passed, and the release run on its database gave SIGNOFF PASS
-(`runs/r11_release.txt`).
-The same commit built at 4 threads (r12) is recorded in `runs/runs.rst`.
+(`runs/r11_release.txt`). The same inputs built at 4 threads (r12) gave
+SIGNOFF PASS too (+0.2496 ns and +0.0707 ns), with own checks and the
+comparison passing (`runs/r12_signoff.txt`).
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
@@ -41,9 +42,9 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2457 ns worst slack | r11 sign-off | f21550e (28d985a through the route) |
-| Hold, slow and fast corners (release 1.0.1) | met | +0.0703 ns worst (fast, both modes) | r11 sign-off | f21550e |
-| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.365 ns and 0.294 ns slow, 1.049 ns and 0.135 ns fast, with sign-off's SPEF | r11, own clock check | f21550e |
+| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2457 ns worst slack (r12: +0.2496 ns) | r11 sign-off | f21550e (28d985a through the route) |
+| Hold, slow and fast corners (release 1.0.1) | met | +0.0703 ns worst (fast, both modes); r12 +0.0707 ns | r11 sign-off | f21550e |
+| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.365 ns and 0.294 ns slow, 1.049 ns and 0.135 ns fast, with sign-off's SPEF; r12 2.363 and 0.288 ns slow, 1.049 and 0.135 ns fast | r11, own clock check | f21550e |
 | Slew, capacitance, fanout (release 1.0.1) | Liberty's limits | 0 pins over at every corner; worst capacitance 263.2 fF against 300 fF | r11 sign-off | f21550e |
 | Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r11, `scripts/utilization.tcl` | f21550e |
 | IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1155% (1.39 mV); 34.5 mW on the 48-row workload | r11 sign-off | f21550e |
@@ -59,7 +60,7 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.1 come from run r11 (`runs/r11_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.1 come from run r11 (`runs/r11_signoff.txt`) and, where named, r12 (`runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
@@ -85,7 +86,7 @@ Closed:
   Metal4 north-south with a rule of double width and spacing, balancing by
   script (`doc/plan.rst`, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
-- Release 1.0.1 (f21550e): SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
+- Release 1.0.1 (f21550e): SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
   and the DRC decks (`runs/r7_signoff.txt`), and the release run on the same
@@ -155,7 +156,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r11 (+0.2457 ns setup, +0.0703 ns hold) and on its database with `--release` | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
+| 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r11 (+0.2457 ns setup, +0.0703 ns hold) and on its database with `--release`; SIGNOFF PASS on r12 (+0.2496, +0.0707) | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
