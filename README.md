@@ -96,6 +96,12 @@ Closed:
 
 Open or known. `signoff/pending` holds no row: r11 passed every sign-off group.
 
+- r11 was built from an empty build folder through the route (28d985a).
+  Its first sign-off failed on one open net that the ECO left; after the
+  ECO's fix (f21550e, which changes only the ECO script) its ECO, final and
+  sign-off were redone in the same folder by the stages' input hashes. A
+  build of f21550e from an empty folder has not been run.
+
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
   I7) is not done. Each lane's filters still lie where the placer puts them,
   the lane 0 spectral filter west of its kernel bank and the lane 0 spatial
