@@ -49,6 +49,10 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r11, `scripts/utilization.tcl` | f21550e |
 | IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1155% (1.39 mV); 34.5 mW on the 48-row workload | r11 sign-off | f21550e |
 | sky130 output and timing (release 1.0.1) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r11, `scripts/compare_sky130.sh`, `make sky130` | f21550e |
+| Throughput and latency (release 1.0.1) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r11 sign-off | f21550e |
+| Standard cells and outline (release 1.0.1) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,340 logic cells by sign-off's count, 51,221 placed; die 2,571,429 um2 | r11 sign-off | f21550e |
+| Global route overflow (release 1.0.1) | none | 0 on every layer | r11 (route stage of 28d985a) | 28d985a |
+| Detailed route violations, DRC, LVS (release 1.0.1) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r11 sign-off | f21550e |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -64,9 +68,9 @@ The rows marked release 1.0.1 come from run r11 (`runs/r11_signoff.txt`) and, wh
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
-the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). Its
-sign-off figures are recorded in `runs/signoff.csv`, and run records and
-report excerpts are in `runs/`. The block is one flat
+the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). `runs/signoff.csv`
+holds r11's sign-off record (it held r7's until release 1.0.1), and run
+records and report excerpts are in `runs/`. The block is one flat
 level, so its sign-off timing is its flat timing.
 
 ## Closed and open
@@ -94,7 +98,7 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. `signoff/pending` holds no row: r11 passed every sign-off group.
+Open or known. There is no `signoff/pending` file, so no pending row: r11 and r12 passed every sign-off group.
 
 - r11 was built from an empty build folder through the route (28d985a).
   Its first sign-off failed on one open net that the ECO left; after the
