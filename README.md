@@ -117,8 +117,12 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11 and r1
   not touch, and has left clock trunk nets open (r11, r12, trial e2) with
   an empty violation report. Since f21550e each round counts an open route
   as a miss and routes that net again, and in r11 and r12 one extra round
-  mended it; the stage fails if opens remain after four rounds. Why the
-  router breaks the trunks (nets with a non-default rule) was not found.
+  mended it; the stage fails if opens remain after four rounds. The
+  notes of `signoff help closing` (ECOs) record the same behaviour of the
+  detailed router: in an incremental route it also moves neighbouring nets
+  and the clock trunks, and neither a FIXED wire type nor don't-touch holds
+  them. Holding them would take a route in a scratch session from the DEF,
+  with the held nets made special, which was not tried here.
 - Builds differ from the clock tree on, machine to machine (b1 against d1
   and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
   threads, differ from the tree step on, while d1 and d2 agreed. The thread
