@@ -31,7 +31,6 @@ set kernel_height [expr {[$kernel_master getHeight] / double($dbu)}]
 set halo 40.0
 set channel [expr {2 * $halo}]
 set clock_corridor 100.0
-# Least gap between the two islands
 set island_gap 150.0
 
 # Row banks
@@ -50,21 +49,11 @@ for {set i 0} {$i < 3} {incr i} {
 # Kernel bank islands
 # Each island is two banks back to back on the channel's centre line, lane 0
 # above and lane 1 below. The gap between their backs holds no row.
-# The width that the islands and their least gap leave is shared out: 35% west
-# of the spectral island, 25% east of the spatial island as the output
-# corridor, and the rest widens the gap between the islands, where the window
-# and the crossbars sit. With 75% west of the spectral island (release 1.0.1),
-# the placer kept both spectral filters in that western part, next to the row
-# store's read registers and the row selects, and so beside their banks
-# rather than in front of their pins. With 35% the filters lie over their
-# banks' pin edges (run t10 in runs/runs.rst).
 set centre [expr {$core_bottom + round(($core_top - $core_bottom) / 2 / $row_height) * $row_height}]
 set back_gap [expr {2 * $row_height}]
 set spare [expr {$core_right - $core_left - 2 * $kernel_width - $island_gap}]
-set west_share 0.35
-set east_share 0.25
-set spectral_left [expr {$core_left + round($west_share * $spare / 0.48) * 0.48}]
-set spatial_left [expr {$core_left + round((1 - $east_share) * $spare / 0.48) * 0.48 + $kernel_width + $island_gap}]
+set spectral_left [expr {$core_left + round(0.75 * $spare / 0.48) * 0.48}]
+set spatial_left [expr {$spectral_left + $kernel_width + $island_gap}]
 foreach {upper lower} $kernel_banks left [list $spectral_left $spatial_left] {
   place_macro -macro_name $upper -orientation MX -exact -location [list $left [expr {$centre + $back_gap / 2}]]
   place_macro -macro_name $lower -orientation R0 -exact \
