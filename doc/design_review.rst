@@ -114,7 +114,11 @@ rules through step by step. The design was fixed for each.
      - ``+test=errors``
 
 The routed runs up to r6, and the clean rebuild b1 of release 1.0, were reviewed in the same way. Each finding below
-has the test or run that covers it.
+has the test or run that covers it. The move of the spectral island after
+release 1.0.1 (I11) was reviewed in the same way while its build ran. That
+review found no physical fault in it. It found the plan's figures for the
+shares of the channel width up to 1 um off the script's and its placement
+diagram out of date, and the plan's text was corrected.
 
 .. list-table:: Findings on the implementation
    :header-rows: 1
@@ -175,3 +179,8 @@ has the test or run that covers it.
      - Medium
      - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. r11 and r12 (8 and 4 threads) equal each other to the byte through detailed placement and differ from the tree on. Margin is shown instead on two builds of the release inputs each time: r10 and r9, and r11 and r12.
      - Runs d1, d2, r8a, r9, r10, r11 and r12
+   * - I11
+     - With 75% of the spare channel width west of the spectral island, both spectral filters lay in that western part, beside their banks: in r11 10.5% (lane 0) and 19.6% (lane 1) of their cell area lay in front of their banks' pin edges, and the lane 0 spatial filter lay south of the spatial island while its bank faces north (0%).
+     - Medium
+     - None taken yet. Moving the spectral island 252 um west put 56.9% and 64.9% of the spectral filters in front of their pins (trial t10), but its build r14 failed the ECO stage on clock trunk nets that each round's partial route left open, so 8394bc2 took the floorplan back. Unit seeds for global placement (t6, t7) and other spatial bank arrangements (t8, t9) were not taken either. The lane 0 spatial filter stays south of its north-facing bank, since the register file and both evaluators fill the rows north of the spatial island. The item stays open.
+     - Trials t6 to t10 and run r14 in ``runs/runs.rst``

@@ -786,7 +786,7 @@ was made with the first guess and holds with margin at this smaller core.
 Placement
 ---------
 
-As planned::
+::
 
    +--------------------------------------------------------------------+
    | RB0 R0   RB1 R0   RB2 R0            reg_* pins                       |
@@ -794,18 +794,6 @@ As planned::
    W  pix_in  ring ctl      [KP0 MX]           and       [KS0 MX]     out  E
    |   smile eval           [KP1 R0]          crossbar   [KS1 R0]     reg  |
    |   lane 1 row select   lane 1 spectral     keystone  lane 1 spatial   |
-   | clk corridor  RB3 MX   RB4 MX   RB5 MX                              |
-   +--------------------------------------------------------------------+
-
-As built (placed in trial t10), the lane logic sits over the spectral island
-and the control north of the gap and the spatial island::
-
-   +--------------------------------------------------------------------+
-   | RB0 R0   RB1 R0   RB2 R0            reg_* pins, register file       |
-   |   lane 0 row select, spectral    smile eval, register file, keystone |
-   W  pix_in [KP0 MX]          gap: crossbars,     [KS0 MX]          out  E
-   |         [KP1 R0]          window, lane 0      [KS1 R0]               |
-   |   lane 1 row select, spectral   spatial     lane 1 spatial          |
    | clk corridor  RB3 MX   RB4 MX   RB5 MX                              |
    +--------------------------------------------------------------------+
 
@@ -860,25 +848,23 @@ no channel may drop below 40 um. The floorplan check script in CI holds the
 placed design to these rules (macros, halos, channels, pin sides and
 orientation).
 
-As built, the islands do not keep the 500 um and 150 um of this plan. The
-width that the two islands and a least gap of 150 um leave on the core of
-1,972.32 um is 629.36 um. It is shared out 35% west of the spectral island
-(220.32 um, so the island starts at x = 240.48 um and 180 um of rows lie
-west of its halo), 25% east of the spatial island as the output corridor
-(157.52 um, the island from x = 1,238.48 um as before), and 40% added to the
-gap, which is 401.52 um. Up to release 1.0.1 the share west of the spectral
-island was 75% (471.84 um). With it, the placer put both spectral filters in
-that western part, next to the row selects and the row store's read
-registers, beside their banks rather than in front of their pins. In run r11
-10.5% of the lane 0 spectral filter's cell area and 19.6% of lane 1's lay in
-front of their banks' pin edges, and one kernel read net of 1,000 um had
-failed a clean rebuild of release 1.0. With the island moved 252 um west the
-shares are 56.9% and 64.9% (trial t10, ``runs/runs.rst``). The lane 0
-spatial filter still lies south of the spatial island, round the gap, while
-its bank faces north, so none of it lies in front of its pins. The rows north
-of the spatial island hold the register file and both evaluators, which the
-register port on the north edge draws there. That filter is the open item of
-this floorplan.
+As built, the spectral island starts at x = 492 um, with 471.84 um of the
+629.36 um that the islands and their 150 um gap leave lying west of it (75%)
+and 157.52 um east of the spatial island (25%). The placer puts both spectral
+filters in that western part, next to the row selects and the row store's
+read registers, beside their banks rather than in front of their pins: in
+run r11 10.5% of the lane 0 spectral filter's cell area and 19.6% of lane
+1's lay in front of their banks' pin edges. The lane 0 spatial filter lies
+south of the spatial island, round the gap, while its bank faces north (0%),
+because the register file and both evaluators, which the register port on
+the north edge draws there, fill the rows north of that island.
+
+Moving the spectral island 252 um west (35% of the width west of it) was
+tried after release 1.0.1. Both spectral filters then lay over their banks'
+pins (56.9% and 64.9% in trial t10), but the build of it, run r14, failed
+the ECO stage: each round's partial route left clock trunk nets open, and
+four rounds did not clear them. The release 1.0.1 floorplan stands until the
+ECO holds the trunks (``runs/runs.rst``, After release 1.0.1).
 
 Pins
 ----

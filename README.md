@@ -27,7 +27,12 @@ electrical pin over), the own checks and the sky130 comparison passed
 passed, and the release run on its database gave SIGNOFF PASS
 (`runs/r11_release.txt`). The same inputs built at 4 threads (r12) gave
 SIGNOFF PASS too (+0.2496 ns and +0.0707 ns), with own checks and the
-comparison passing (`runs/r12_signoff.txt`).
+comparison passing (`runs/r12_signoff.txt`). Run r13, a clean `make signoff`
+of the release commit (a1ca504, whose flow inputs are f21550e's) with an
+empty build folder at 8 threads, ran end to end without a stop and gave
+SIGNOFF PASS (+0.2448 ns setup, +0.0747 ns hold), with own checks, the
+sky130 comparison, `make handoff` and the release run passing
+(`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`).
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
@@ -42,17 +47,17 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2457 ns worst slack (r12: +0.2496 ns) | r11 sign-off | f21550e (28d985a through the route) |
-| Hold, slow and fast corners (release 1.0.1) | met | +0.0703 ns worst (fast, both modes); r12 +0.0707 ns | r11 sign-off | f21550e |
-| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.365 ns and 0.294 ns slow, 1.049 ns and 0.135 ns fast, with sign-off's SPEF; r12 2.363 and 0.288 ns slow, 1.049 and 0.135 ns fast | r11, own clock check | f21550e |
-| Slew, capacitance, fanout (release 1.0.1) | Liberty's limits | 0 pins over at every corner; worst capacitance 263.2 fF against 300 fF | r11 sign-off | f21550e |
-| Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r11, `scripts/utilization.tcl` | f21550e |
-| IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1155% (1.39 mV); 34.5 mW on the 48-row workload | r11 sign-off | f21550e |
-| sky130 output and timing (release 1.0.1) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r11, `scripts/compare_sky130.sh`, `make sky130` | f21550e |
-| Throughput and latency (release 1.0.1) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r11 sign-off | f21550e |
-| Standard cells and outline (release 1.0.1) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,340 logic cells by sign-off's count, 51,221 placed; die 2,571,429 um2 | r11 sign-off | f21550e |
-| Global route overflow (release 1.0.1) | none | 0 on every layer | r11 (route stage of 28d985a) | 28d985a |
-| Detailed route violations, DRC, LVS (release 1.0.1) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r11 sign-off | f21550e |
+| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2448 ns worst slack (r11: +0.2457 ns, r12: +0.2496 ns) | r13 sign-off | a1ca504 (flow inputs of f21550e) |
+| Hold, slow and fast corners (release 1.0.1) | met | +0.0747 ns worst (fast, both modes); r11 +0.0703 ns, r12 +0.0707 ns | r13 sign-off | a1ca504 |
+| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.366 ns and 0.292 ns slow, 1.050 ns and 0.136 ns fast, with sign-off's SPEF; r11 2.365 and 0.294 ns, r12 2.363 and 0.288 ns slow | r13, own clock check | a1ca504 |
+| Slew, capacitance, fanout (release 1.0.1) | Liberty's limits | 0 pins over at every corner; worst capacitance 255.5 fF against 300 fF | r13 sign-off | a1ca504 |
+| Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r13, `scripts/utilization.tcl` | a1ca504 |
+| IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1162% (1.39 mV); 34.5 mW on the 48-row workload | r13 sign-off | a1ca504 |
+| sky130 output and timing (release 1.0.1) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r13, `scripts/compare_sky130.sh`, `make sky130` | a1ca504 |
+| Throughput and latency (release 1.0.1) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r13 sign-off | a1ca504 |
+| Standard cells and outline (release 1.0.1) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,340 logic cells by sign-off's count, 51,225 placed; die 2,571,429 um2 | r13 sign-off | a1ca504 |
+| Global route overflow (release 1.0.1) | none | 0 on every layer | r13 | a1ca504 |
+| Detailed route violations, DRC, LVS (release 1.0.1) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r13 sign-off | a1ca504 |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -64,12 +69,12 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.1 come from run r11 (`runs/r11_signoff.txt`) and, where named, r12 (`runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.1 come from run r13 (`runs/r13_signoff.txt`), the release built from an empty folder, and, where named, r11 and r12 (`runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
 the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). `runs/signoff.csv`
-holds r11's sign-off record (it held r7's until release 1.0.1), and run
+holds r13's sign-off record (r7's until release 1.0.1, then r11's), and run
 records and report excerpts are in `runs/`. The block is one flat
 level, so its sign-off timing is its flat timing.
 
@@ -90,7 +95,7 @@ Closed:
   Metal4 north-south with a rule of double width and spacing, balancing by
   script (`doc/plan.rst`, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
-- Release 1.0.1 (f21550e): SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
+- Release 1.0.1 (f21550e's flow inputs, tagged on a1ca504): SIGNOFF PASS on r13, the clean build from an empty folder, and on its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`); SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
   and the DRC decks (`runs/r7_signoff.txt`), and the release run on the same
@@ -98,21 +103,23 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. There is no `signoff/pending` file, so no pending row: r11 and r12 passed every sign-off group.
+Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 and r13 passed every sign-off group.
 
-- r11 was built from an empty build folder through the route (28d985a).
-  Its first sign-off failed on one open net that the ECO left; after the
-  ECO's fix (f21550e, which changes only the ECO script) its ECO, final and
-  sign-off were redone in the same folder by the stages' input hashes. A
-  build of f21550e from an empty folder has not been run.
 
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
-  I7) is not done. Each lane's filters still lie where the placer puts them,
-  the lane 0 spectral filter west of its kernel bank and the lane 0 spatial
-  filter round the east island (`runs/skc_units.png`, run r11). Placement
-  regions in front of each bank's pins were tried five ways and not taken:
-  they split the keystone evaluator, whose accumulators then missed setup by
-  up to 0.985 ns, or the placer stopped (`runs/runs.rst`, Release 1.0.1).
+  I7 and I11) is not done. Each lane's filters still lie where the placer
+  puts them: in r11 10.5% and 19.6% of the two spectral filters' cell area
+  lay in front of their banks' pins, and none of the lane 0 spatial filter
+  (`runs/skc_units.png`). Three ways were tried and not taken. Placement
+  regions (t1 to t5) split the keystone evaluator or stopped the placer;
+  unit seeds (t6, t7) were undone by the placer or doubled the wirelength;
+  moving the spectral island 252 um west (t10, run r14) put 56.9% and 64.9%
+  of the spectral filters in front of their pins, and r14's routed setup
+  slack after repair was about 0.08 ns above r13's, but r14's ECO left clock trunk nets open in every round and
+  the stage failed, so the floorplan went back (`runs/runs.rst`, After
+  release 1.0.1). The lane 0 spatial filter stays south of its north-facing
+  bank in every arrangement without seeds, since the register file and both
+  evaluators fill the rows north of the spatial island.
 - The ECO's partial route rips up and reroutes wires of nets that it did
   not touch, and has left clock trunk nets open (r11, r12, trial e2) with
   an empty violation report. Since f21550e each round counts an open route
@@ -170,7 +177,7 @@ uncertainty (`runs/r7_handoff.txt`).
 | Release | Commit | Run | Sign-off | Note |
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
-| 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r11 (+0.2457 ns setup, +0.0703 ns hold) and on its database with `--release`; SIGNOFF PASS on r12 (+0.2496, +0.0707) | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
+| 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r13 (clean, 8 threads), r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r13 (+0.2448 ns setup, +0.0747 ns hold) and on its database with `--release`; SIGNOFF PASS on r11 (+0.2457, +0.0703) and with `--release`; SIGNOFF PASS on r12 (+0.2496, +0.0707) | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
