@@ -129,7 +129,11 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 a
   detailed router: in an incremental route it also moves neighbouring nets
   and the clock trunks, and neither a FIXED wire type nor don't-touch holds
   them. Holding them would take a route in a scratch session from the DEF,
-  with the held nets made special, which was not tried here.
+  with the held nets made special, which was not tried here. In r14, on the
+  moved floorplan, the opens came back every round and the ECO stage
+  failed; in trial e3, on r14's database, routing every net with a
+  non-default rule again together, once a round found one open, cleared
+  them in one round. That change is not yet in the flow.
 - Builds differ from the clock tree on, machine to machine (b1 against d1
   and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
   threads, differ from the tree step on, while d1 and d2 agreed. The thread
