@@ -9,7 +9,7 @@ repository holds the IHP SG13G2 implementation at 117.5 MHz (8.51 ns), one
 flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 105 MHz whose output must match it beat for beat.
 
-![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r11)](runs/skc_layout.png)
+![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r13)](runs/skc_layout.png)
 
 **Release 1.0's sign-off did not hold on a clean rebuild.** Run r7 gave
 SIGNOFF PASS, but a clean `make signoff` of the same flow inputs on another
@@ -36,7 +36,7 @@ sky130 comparison, `make handoff` and the release run passing
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
-coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r11's.
+coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r13's.
 
 ## Targets and results
 
@@ -105,10 +105,9 @@ Closed:
 
 Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 and r13 passed every sign-off group.
 
-
 - Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
   I7 and I11) is not done. Each lane's filters still lie where the placer
-  puts them: in r11 10.5% and 19.6% of the two spectral filters' cell area
+  puts them: in r11 and r13 (the same placement) 10.5% and 19.6% of the two spectral filters' cell area
   lay in front of their banks' pins, and none of the lane 0 spatial filter
   (`runs/skc_units.png`). Three ways were tried and not taken. Placement
   regions (t1 to t5) split the keystone evaluator or stopped the placer;
@@ -121,10 +120,10 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 a
   bank in every arrangement without seeds, since the register file and both
   evaluators fill the rows north of the spatial island.
 - The ECO's partial route rips up and reroutes wires of nets that it did
-  not touch, and has left clock trunk nets open (r11, r12, trial e2) with
+  not touch, and has left clock trunk nets open (r11, r12, r13, r14, trial e2) with
   an empty violation report. Since f21550e each round counts an open route
-  as a miss and routes that net again, and in r11 and r12 one extra round
-  mended it; the stage fails if opens remain after four rounds. The
+  as a miss and routes that net again, and in r11, r12 and r13 one extra
+  round mended it; the stage fails if opens remain after four rounds. The
   notes of `signoff help closing` (ECOs) record the same behaviour of the
   detailed router: in an incremental route it also moves neighbouring nets
   and the clock trunks, and neither a FIXED wire type nor don't-touch holds
