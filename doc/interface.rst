@@ -451,7 +451,7 @@ least 200 core cycles away from sof beats, row 0 starts and ENABLE sampling.
    * - Kernel access in the cycle IDLE rises
      - The access uses IDLE as held in that cycle, so it is refused. The order is free within the synchronizer window.
    * - Register access while ``rst_n`` is asserted
-     - No acknowledge. The access waits and is performed once after the reset. A transfer already acknowledged keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls.
+     - No acknowledge after the second ``reg_clk`` edge of the reset. An access that the core completed before the reset may be acknowledged at the first or second edge, with the whole value read; any other access waits, with ``reg_rdata`` at 0, and is performed once after the reset. A transfer already acknowledged keeps ``reg_ack`` and ``reg_rdata`` until ``reg_req`` falls.
    * - Register access while ``reg_rst_n`` is asserted
      - The request is not taken and ``reg_ack`` stays 0. A request the core had already seen completes in the core without an acknowledge.
    * - Register access in the first ``reg_clk`` cycle after either reset ends
@@ -537,14 +537,15 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
 a two-flop synchronizer in their own domain, and ``rst_n`` also reaches the
-register-port front end through a synchronizer on ``reg_clk``. The chip may
+register-port front end as a level through a two-flop synchronizer on
+``reg_clk``, which the front end reads at its clock edges. The chip may
 therefore assert and release both at any time, but it must drive them free of
 glitches, since any low pulse resets flops at once. Each reset must be held
 for the minimum length given in the design specification, section Resets,
 Minimum length, with both clocks running. What a reset of one domain alone
 does to the other, and what the register master must do meanwhile, is given
-in the same section. In scan mode the synchronizers are bypassed and both pins
-reach the flops directly.
+in the same section. In scan mode the reset synchronizers are bypassed and both pins
+reach the flops' reset inputs directly.
 
 Scan
 ----

@@ -482,22 +482,34 @@ Core reset alone
 ----------------
 
 While ``rst_n`` is asserted, the pixel output is 0, the pixel input is ignored,
-and register requests wait without an acknowledge. A row in progress is cut
+and register requests wait without an acknowledge, apart from the acknowledge
+that the front end may still give in the first two ``reg_clk`` edges of the
+reset (below). A row in progress is cut
 off. All registers return to their reset values. The kernel banks, the row
 store and the staged kernel half word become undefined, so software must
 reload every kernel bank before it sets ENABLE again, and the testbench
 treats the kernels as lost after each core reset.
 
-``rst_n`` is also synchronized into ``reg_clk`` (asserted at once, released
-after two ``reg_clk`` edges). This copy never clears the front end's read
-data register or its completion synchronizer. While the front end sees the
-core reset and its current request has not been acknowledged, it withdraws
-the request level at once, waits for the reset to end and for the completion level to
-be low, keeps the request low for two more ``reg_clk`` cycles and then issues
-the request again. An acknowledged transfer keeps ``reg_ack`` and
-``reg_rdata`` until ``reg_req`` falls. An access interrupted by a core reset is
-therefore performed exactly once, after the reset, and the master sees only a
-longer wait.
+``rst_n`` also reaches the front end as a level through a two-flop
+synchronizer on ``reg_clk`` (``skc_sync``), so the front end sees the core
+reset begin and end two ``reg_clk`` edges after the pin changes, and each of
+its flops changes only at a ``reg_clk`` edge or through ``reg_rst_n``. This
+copy never clears the front end's read data register or its completion
+synchronizer. While the front end sees the core reset and its current request
+has not been acknowledged, it withdraws the request level at the next edge,
+waits for the reset to end and for the completion level to be low, keeps the
+request low for two more ``reg_clk`` cycles and then issues the request
+again. An acknowledged transfer keeps ``reg_ack`` and ``reg_rdata`` until
+``reg_req`` falls. When a core reset meets an acknowledge, the master sees
+either ``reg_ack`` rise at the first or second ``reg_clk`` edge after
+``rst_n`` falls, with the whole value that the core read before the reset
+(a write so acknowledged took effect before the reset, which then cleared
+it), or no acknowledge and ``reg_rdata`` at 0 until the access has been
+performed once, after the reset. Every other access interrupted by a core
+reset is performed exactly once, after the reset, and the master sees only a
+longer wait. The core's read data register loads only in the states READY and
+KERNEL, held in flops of their own that the reset can only clear, so a reset
+in HELD, where the completion level is high, leaves the read data as it was.
 
 Register-port reset alone
 -------------------------
@@ -529,8 +541,8 @@ chains are:
 
    * - Chain
      - Worst case
-   * - ``rst_n``: the front end withdraws its request level at once, and the core sees it low after two ``clk`` edges
-     - 17 ns
+   * - ``rst_n``: the front end's synchronizer samples it at the next ``reg_clk`` edge and passes it at the second, the request level falls at the third, and the core sees it low after two ``clk`` edges
+     - 92 ns
    * - ``rst_n``: the completion level, cleared by the reset, passes two ``reg_clk`` edges
      - 50 ns
    * - ``reg_rst_n``: the core sees the cleared request after two ``clk`` edges and drops completion at the third
@@ -538,8 +550,9 @@ chains are:
    * - ``reg_rst_n``: the completion level passes two ``reg_clk`` edges
      - 75.5 ns
 
-The longest chain is 75.5 ns, and a kernel access in flight adds a few core
-cycles to it. Four ``reg_clk`` periods leave about 24 ns of margin. The release
+The longest chain is 92 ns, which four ``reg_clk`` periods exceed by 8 ns.
+A kernel access in flight adds a few core cycles to the 75.5 ns chain of
+``reg_rst_n``, which four periods exceed by about 24 ns. The release
 then takes a further two edges of each clock. After a reset of this
 length the block behaves the same wherever in a transfer the reset came.
 

@@ -120,11 +120,12 @@ module skc #(
     .rst_out_n(port_rst_n)
   );
 
-  skc_reset_sync u_core_rst_port_sync (
+  // The core reset as a level in the register-port domain, asserted and released at
+  // reg_clk edges, since it clears front end state that reg_rst_n's flops read
+  skc_sync u_core_rst_port_sync (
     .clk(port_clk),
-    .rst_in_n(rst_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(core_rst_port_n)
+    .d(rst_n),
+    .q(core_rst_port_n)
   );
 
   // Pixel input and row store

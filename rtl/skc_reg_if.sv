@@ -3,6 +3,8 @@
 // through a synchronizer, and the core's completion level comes back the same way. When the core
 // reset is seen before the acknowledge, we withdraw the level and issue it again once the core
 // is out of reset and its completion is low, so that the access is performed once, after the reset.
+// The core reset arrives here through a synchronizer on both edges (core_rst_n), so every flop
+// of this unit changes only at reg_clk edges or through rst_n, which clears all of them.
 module skc_reg_if (
   input  logic        clk,
   input  logic        rst_n,
@@ -28,7 +30,6 @@ module skc_reg_if (
   logic       finish;
   logic       waiting;
   logic [1:0] pause;
-  logic       level_clear_n;
 
   // Completion, never cleared by either reset
   skc_sync u_done_sync (
@@ -39,7 +40,7 @@ module skc_reg_if (
 
   assign take = !taken && reg_req && !done_seen;
   assign waiting = taken && !reg_ack && !req;
-  assign acknowledge = taken && !reg_ack && req && done_seen;
+  assign acknowledge = taken && !reg_ack && req && done_seen && core_rst_n;
   assign finish = reg_ack && !reg_req;
 
   // Holding registers keep a request that the core may already have seen through a port reset
@@ -69,13 +70,14 @@ module skc_reg_if (
     end
   end
 
-  // Request level. The core reset clears it at once, which withdraws an unacknowledged
-  // request, and holds the pause count at 0 until the reset ends. The level rises again
-  // after two cycles with the completion low.
-  assign level_clear_n = rst_n && core_rst_n;
-
-  always_ff @(posedge clk or negedge level_clear_n) begin
-    if (!level_clear_n) begin
+  // Request level. While the core reset is seen, the level and the pause count are cleared
+  // at each edge, which withdraws an unacknowledged request. The level rises again after two
+  // cycles with the core out of reset and the completion low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req <= 1'b0;
+      pause <= 2'd0;
+    end else if (!core_rst_n) begin
       req <= 1'b0;
       pause <= 2'd0;
     end else if (take) begin

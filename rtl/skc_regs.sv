@@ -60,6 +60,8 @@ module skc_regs (
   logic        req_seen;
   port_t       port;
   port_t       port_next;
+  logic        ready;
+  logic        kernel_wait;
   logic        start;
   logic        write;
   logic        is_kernel;
@@ -94,7 +96,7 @@ module skc_regs (
     .q(req_seen)
   );
 
-  assign start = (port == READY) && req_seen;
+  assign start = ready && req_seen;
   assign write = start && we;
   assign is_kernel = (addr[15:11] == 5'b00010);
   assign kernel_refused = start && is_kernel && !idle;
@@ -134,6 +136,19 @@ module skc_regs (
     end
   end
 
+  // READY and KERNEL as flops of their own, which gate the read data's load. The core reset
+  // only clears them, so a reset in HELD, where the completion level is high, leaves the load
+  // off through every step of the state's clear, and the read data stays as the front end reads it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      kernel_wait <= 1'b0;
+    end else begin
+      ready <= (port_next == READY);
+      kernel_wait <= (port_next == KERNEL);
+    end
+  end
+
   // Read data, held without reset until the next access
   assign is_stage = (addr[15:6] == 10'd0) && ((addr[5:3] == 3'b010) || (addr[5:3] == 3'b100));
   assign stage_index = {addr[5], addr[2:0]};
@@ -155,7 +170,7 @@ module skc_regs (
   always_ff @(posedge clk) begin
     if (start)
       rdata <= read_value;
-    else if ((port == KERNEL) && kern_done)
+    else if (kernel_wait && kern_done)
       rdata <= {8'd0, kern_rdata};
   end
 
