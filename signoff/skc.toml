@@ -44,7 +44,7 @@ reason = "The flow swaps in scan flops after the floorplan and stitches the eigh
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "Both resets are asserted asynchronously and released through skc_reset_sync, rst_n in the core and register-port domains and reg_rst_n in the register-port domain."
+reason = "Both resets are asserted asynchronously and released through skc_reset_sync in their own domain, rst_n in the core and reg_rst_n in the register-port domain. rst_n reaches the register-port domain only as data, through the two flops of u_core_rst_port_sync, whose output the front end reads at reg_clk edges as a synchronous clear, so no register-port flop changes between edges through rst_n."
 
 # Register-port handshake
 [[crossing]]

@@ -79,8 +79,9 @@ set_false_path -hold -from $read_data -to [get_clocks reg_clk]
 
 # Resets
 # rst_n and reg_rst_n are asserted asynchronously and released through
-# skc_reset_sync in each domain. The pin wires get the one-period bound, and
-# removal is left to the synchronizers.
+# skc_reset_sync in each domain, and rst_n also enters the reg_clk domain as
+# data through the two flops of u_core_rst_port_sync. The pin wires get the
+# one-period bound, and removal is left to the synchronizers.
 set reset_pins [get_ports {rst_n reg_rst_n}]
 set_max_delay $crossing_ns -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -113,7 +113,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # Rounds of post-route check and repair against parasitics extracted from the
 # detailed routes (flow/ihp/eco.tcl). Repair aims past the acceptance margins
 # below, so that the re-route of the changed nets does not bring them back.
-export SKC_ECO_ROUNDS = 4
+export SKC_ECO_ROUNDS = 5
 export SKC_ECO_CHECK_SETUP = 0.05
 export SKC_ECO_CHECK_HOLD = 0.02
 export SKC_ECO_CHECK_ELECTRICAL = 5

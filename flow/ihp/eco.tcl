@@ -396,6 +396,21 @@ foreach name $::open_routes {
   dict set touched $name 1
 }
 
+# In a round that found an open route, every net with a non-default rule is
+# routed again as well. Routed one at a time among the others' wires, the
+# clock trunks broke again in the next round (run r14: 6, 1 and 5 trunk nets
+# open in rounds 2 to 4), and routed together they came out whole (trial e3).
+if {[llength $::open_routes] > 0} {
+  set rule_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+      incr rule_nets
+    }
+  }
+  puts "ECO round $round: [llength $::open_routes] open routes, so the $rule_nets nets with a non-default rule are routed again too"
+}
+
 # Route again only the changed nets: their wires go, every other wire and
 # guide stays, and the detailed router routes the nets that have guides and
 # no wires.
