@@ -166,7 +166,7 @@ whenever ``reg_ack`` is 0 and during the acknowledge of a write.
      - Chain outputs, tied to 0 in the RTL until the chains are stitched
 
 The ``skc`` module has one parameter, ``R``, the keystone reach in columns (8
-to 16). It is 12 until the first synthesis sets it.
+to 16, 8 as delivered).
 
 
 Pixel streams
@@ -238,7 +238,10 @@ edge E0 that first samples ``reg_req`` high while the completion level is low:
 A whole transfer therefore takes about nine ``reg_clk`` periods (225 ns), so
 writing the 2,048 kernel half words takes about half a millisecond. The edge
 counts vary with the phase between the two clocks and are not part of the
-interface. A master must wait for ``reg_ack`` and must not count edges.
+interface. A master must wait for ``reg_ack`` and must not count edges, but
+it can set a time-out, since ``reg_ack`` rises at most 12 ``reg_clk`` edges
+after ``reg_req`` rises, or after the release of a reset that held the
+transfer back.
 
 Register map
 ------------
@@ -360,7 +363,7 @@ effect.
    * - 4
      - SATURATED
      - W1C
-     - A filter result of an output beat was clamped to 0..65535
+     - A filter result of a row that runs was clamped to 0..65535, whether or not an output pixel uses it
    * - 5
      - ERR_SHORT
      - W1C
@@ -383,6 +386,14 @@ effect.
      - Read 0
 
 Bits 1 to 8 are sticky and are cleared by writing 1 to them.
+
+With the cycle numbering of the design specification, section Sequencing, an
+input error bit reads 1 from cycle k+3 for a beat driven in cycle k. A clamp
+or saturation flag of a beat that leaves in cycle S reads 1 from cycle S+1 at
+the latest, and not before its row starts. KERNEL_BUSY reads 1 from the cycle
+that begins at the edge where the refused access lands. Where L is the cycle
+of the last output beat of a frame, FRAMES takes its new value in cycle L+1,
+and IDLE rises and ABORT clears in cycle L+2.
 
 Kernel banks
 ------------
@@ -437,9 +448,9 @@ least 200 core cycles away from sof beats, row 0 starts and ENABLE sampling.
    * - ABORT while COMMIT is pending, or both in one write
      - COMMIT stays pending. If ABORT cancels a row 0 that has not started, no copy is made then, and the copy takes place at the row 0 of the next frame that starts. If ABORT lands at the edge that ends cycle T(0), row 0 has started, the copy is made and row 0 completes.
    * - ABORT during a flush
-     - Flush rows not yet started are cancelled and the row in progress completes. FRAMES does not count that frame.
+     - Flush rows not yet started are cancelled and the row in progress completes. FRAMES counts that frame only if the row in progress is row 255.
    * - ABORT in the cycle of an input sof
-     - A sof captured in the cycle in which the abort lands, or earlier, belongs to the dropped frame. A later sof opens a new frame when ENABLE is 1. The order is free within the synchronizer window.
+     - A sof captured in the cycle in which the abort lands, or earlier, belongs to the dropped frame. A beat sampled at the edge at which the abort lands is discarded and raises no error. A later sof opens a new frame when ENABLE is 1. The order is free within the synchronizer window.
    * - CTRL write changing ENABLE in the cycle of an input sof
      - The sof uses ENABLE as the register holds it in that cycle. A write that lands at the edge ending that cycle affects only later sof beats. The order is free within the synchronizer window.
    * - W1C and a status set in the same cycle

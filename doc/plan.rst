@@ -96,8 +96,11 @@ where ``>>>`` is an arithmetic shift and ``sat16`` clamps to 0..65535. The sum
 fits in 30 bits. Sample 0 is the lowest row or column of the four, so a word
 with tap 1 set to 0x400 and the other taps 0 passes the second sample
 through unchanged. The spectral result enters the spatial filter as a 16-bit
-value. STATUS.SATURATED is set when any spectral or spatial result that
-belongs to a beat leaving the block is clamped.
+value. STATUS.SATURATED is set when a filter result of a row that runs is
+clamped, whether or not an output pixel uses it. This covers the spectral
+result of every column of a row that runs and the spatial result of every
+beat that leaves. With the zero keystone of the reset state, for example, the
+highest columns are computed but are never taps, and they count too.
 
 A kernel bank holds 256 such words, one for each 8-bit phase. Banks 0 and
 1 are the spectral banks of lanes 0 and 1, banks 2 and 3 their spatial banks.
@@ -435,8 +438,9 @@ staging set at core reset and cannot be read.
 ABORT
 -----
 
-Setting CTRL.ABORT drops the input frame in progress (state SKIP) and prevents
-any further output row from starting, flush rows included. The output row in
+Setting CTRL.ABORT drops the input frame in progress (state SKIP). In WAIT
+and SKIP the input state stays as it is. ABORT also prevents any further
+output row from starting, flush rows included. The output row in
 progress completes, so the output never carries a partial row. ABORT reads 1
 until no row is started or pending and the datapath is empty, which takes
 about 512 + D cycles at most. ABORT does not change ENABLE. A sof that arrives
