@@ -91,6 +91,12 @@ set reset_pins [get_ports {rst_n reg_rst_n}]
 set_max_delay $crossing_ns -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
+# The data pin of u_core_rst_port_sync's first flop has a check only against
+# a clocked start, so rst_n gets an input delay on reg_clk. The bound above
+# replaces the requirement that it would set.
+set_input_delay {*}$port_edge -max 0.0 [get_ports rst_n]
+set_input_delay {*}$port_edge -min 0.0 [get_ports rst_n]
+
 # Scan ports and test pins
 set shift_edge [at_mean_arrival scan_clk]
 set_input_delay {*}$shift_edge -max 10.0 [get_ports {scan_in* scan_en scan_mode}]

@@ -86,6 +86,12 @@ set reset_pins [get_ports {rst_n reg_rst_n}]
 set_max_delay $crossing_ns -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
+# The data pin of u_core_rst_port_sync's first flop has a check only against
+# a clocked start, so rst_n gets an input delay on reg_clk. The bound above
+# replaces the requirement that it would set.
+set_input_delay {*}$port_edge -max 0.0 [get_ports rst_n]
+set_input_delay {*}$port_edge -min 0.0 [get_ports rst_n]
+
 # Scan ports
 # With scan_en low no flop samples scan_in, and the tester does not strobe
 # scan_out in functional operation. A stitched chain may start or end on
