@@ -85,8 +85,9 @@ stand up to 700 um apart, not about 400 um, and the gates are cloned per
 region and per part of at most 64 sinks, not one per region (the reasons
 are in the plan's As built section).
 
-Three more failing cases were found later by working the plan's reset and error
-rules through step by step. The design was fixed for each.
+Four more failing cases were found later by working the plan's reset and error
+rules through step by step, the fourth down to the flops' setup windows. The
+design was fixed for each.
 
 .. list-table:: Later findings
    :header-rows: 1
@@ -100,7 +101,7 @@ rules through step by step. The design was fixed for each.
    * - S1
      - A core reset arriving after the register port had acknowledged a read cleared the read data that the master was still sampling. It also cleared the completion synchronizer asynchronously, so ``reg_ack`` could fall before ``reg_req`` did, or an acknowledged access could be issued a second time.
      - High
-     - A core reset never clears the front end's read data or its completion synchronizer. The core holds read data in registers without reset, ``rst_n`` reaches the ``reg_clk`` domain through a synchronizer, and only unacknowledged accesses are issued again.
+     - A core reset never clears the front end's read data or its completion synchronizer. The core holds read data in registers without reset, ``rst_n`` reaches the ``reg_clk`` domain through a synchronizer (since S4 on both edges), and only unacknowledged accesses are issued again.
      - ``+test=core_reset``
    * - S2
      - After a core reset, software still believed the kernel banks loaded although their contents could be corrupt. A reset during a half-1 kernel write could also commit a word whose lower taps came from the cleared staging register.
@@ -112,6 +113,11 @@ rules through step by step. The design was fixed for each.
      - Medium
      - An error drops only the input frame in which it occurs. A frame whose 256 rows were all accepted always completes its flush.
      - ``+test=errors``
+   * - S4
+     - A lone ``rst_n`` asserted a few tens of picoseconds before the ``reg_clk`` edge that acknowledges a read cleared the front end's request level asynchronously, so the acknowledge decision changed inside the setup window of ``reg_ack`` and the 32 ``reg_rdata`` flops, which only ``reg_rst_n`` clears. They could resolve apart: an acknowledge with some data bits 0, data without an acknowledge, or a metastable ``reg_ack``. Zero-delay simulation cannot show it.
+     - High
+     - ``rst_n`` reaches the front end through a two-flop synchronizer, and the request level is cleared at ``reg_clk`` edges while it is low, so every front-end flop changes only at a ``reg_clk`` edge or through ``reg_rst_n``. An acknowledge can therefore still come at the first or second ``reg_clk`` edge of a core reset, with the whole value read before it. The core's read data now loads only under READY and KERNEL flops of its own, which the reset can only clear, so a reset in HELD cannot reload it. A Yosys query of the flattened RTL that lists each register whose next state or enable reads a register of another asynchronous reset in the same clock finds, after the fix, no such path between reset registers (before it, the request level into ``reg_ack``, ``reg_rdata`` and ``taken``). Into registers without reset it finds two kinds. The front end's ``taken`` feeds the holding registers' load, which a ``reg_rst_n`` can only turn on while ``reg_req`` still holds the request they already hold. The core reset's registers feed the datapath, row store, kernel access and read data registers, whose contents the specification gives as undefined after a core reset, apart from the read data above. Left open by reasoning: if ``rst_n`` falls within the hold window of the core edge that raises the completion level, a runt on that level could be seen ahead of the reset by the front end's two synchronizers and acknowledge a read loaded at that edge.
+     - ``+test=core_reset`` (``rst_n`` at eleven points from 1 to 80 ns before the acknowledge edge of a read; the RTL before the fix fails it at each of the eight points under 50 ns), ``+test=resets``
 
 The routed runs up to r6, and the clean rebuild b1 of release 1.0, were reviewed in the same way. Each finding below
 has the test or run that covers it. The move of the spectral island after

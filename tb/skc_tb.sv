@@ -161,6 +161,7 @@ module skc_tb;
   realtime core_reset_fall = -1.0;
   realtime port_reset_fall = -1.0;
   realtime ack_rise_time = -1.0;
+  int ack_rises = 0;
 
   // Judge a reset that falls in a monitor's own time step one edge later, to avoid racing the
   // design's asynchronous clear.
@@ -172,14 +173,42 @@ module skc_tb;
     return !reg_rst_n && port_reset_fall < $realtime;
   endfunction
 
+  // The front end sees rst_n through two reg_clk flops, so reg_ack may still rise at the first
+  // and second reg_clk edge after rst_n falls. Until the second edge has passed its time stays
+  // in the future, which keeps the check free of races with the counting below.
+  int core_reset_edges = 0;
+  realtime core_reset_last_ack = 1.0e18;
+
+  always @(negedge rst_n) begin
+    core_reset_edges = 0;
+    core_reset_last_ack = 1.0e18;
+  end
+
+  always @(posedge port_clock) begin
+    if (core_in_reset() && core_reset_edges < 2) begin
+      core_reset_edges++;
+      if (core_reset_edges == 2) begin
+        core_reset_last_ack = $realtime;
+      end
+    end
+  end
+
+  // An acknowledge before rst_n fell or at its first two reg_clk edges is for an access that the
+  // core performed before the reset.
+  function automatic bit acked_ahead(input bit acked, input realtime ack_time, input realtime fall);
+    return acked && (ack_time < fall || ack_time <= core_reset_last_ack);
+  endfunction
+
   // register port monitor
   bit monitors_on = 1'b0;
 
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
+    ack_rises++;
     if (monitors_on) begin
-      if (core_in_reset()) begin
-        fail($sformatf("reg_ack rose while rst_n was low (addr %h)", reg_addr));
+      if (core_in_reset() && $realtime > core_reset_last_ack) begin
+        fail($sformatf("reg_ack rose after the second reg_clk edge of rst_n (addr %h, rst_n fell at %0.3f ns)",
+                       reg_addr, core_reset_fall));
       end
       if (port_in_reset()) begin
         fail("reg_ack rose while reg_rst_n was low");
@@ -1026,14 +1055,14 @@ module skc_tb;
     if (!first.acked || !second.acked || !third.acked) begin
       fail($sformatf("rst_n at offset %0d: a transfer was not acknowledged", offset));
     end
-    expected = (first.ack_time < fall) ? 32'h0 : value;
-    acked_before_reset += (first.ack_time < fall) ? 1 : 0;
-    ctrl_expected = (third.ack_time < fall) ? 32'h0 : 32'h1;
-    if (second.ack_time < fall && second.rdata != value) begin
+    expected = acked_ahead(first.acked, first.ack_time, fall) ? 32'h0 : value;
+    acked_before_reset += acked_ahead(first.acked, first.ack_time, fall) ? 1 : 0;
+    ctrl_expected = acked_ahead(third.acked, third.ack_time, fall) ? 32'h0 : 32'h1;
+    if (acked_ahead(second.acked, second.ack_time, fall) && second.rdata != value) begin
       fail($sformatf("rst_n at offset %0d: read acknowledged before reset gave %h, expected %h", offset, second.rdata,
                      value));
     end
-    if (second.ack_time >= fall && second.rdata != expected) begin
+    if (!acked_ahead(second.acked, second.ack_time, fall) && second.rdata != expected) begin
       fail($sformatf("rst_n at offset %0d: read performed after reset gave %h, expected %h", offset, second.rdata,
                      expected));
     end
@@ -1045,6 +1074,151 @@ module skc_tb;
                           fall));
     read_expect(ADDR_STATUS, ctrl_expected ^ 32'h1, 32'h1FF, $sformatf("STATUS after rst_n at offset %0d", offset));
     read_expect(ADDR_FRAMES, 32'h0, '1, $sformatf("FRAMES after rst_n at offset %0d", offset));
+  endtask
+
+  // rst_n close to the acknowledge of a read
+  function automatic longint common_multiple(input longint first, input longint second);
+    longint a;
+    longint b;
+    longint rest;
+    a = first;
+    b = second;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return first / a * second;
+  endfunction
+
+  // Each trial starts a whole number of common clk and reg_clk periods after the undisturbed read,
+  // so the phase of the clocks repeats and the edge that would acknowledge the read is known. A
+  // last undisturbed read confirms that the edge did not move.
+  task automatic core_reset_near_ack();
+    real offsets[11] = '{1.0, 5.0, 12.5, 20.0, 24.0, 26.0, 37.0, 49.0, 51.0, 60.0, 80.0};
+    transfer_t transfer;
+    logic [15:0] addr;
+    logic [31:0] value;
+    longint clk_ps;
+    longint reg_ps;
+    realtime start;
+    realtime common;
+    realtime anchor;
+    realtime latency;
+    realtime due;
+    realtime fall;
+    realtime rise;
+    real offset;
+    bit reset;
+    bit early;
+    bit on_edge;
+    int rises;
+    int kept;
+    string what;
+
+    // clock periods as simulated
+    @(posedge core_clock);
+    start = $realtime;
+    @(posedge core_clock);
+    clk_ps = longint'(($realtime - start) * 1000.0);
+    @(posedge port_clock);
+    start = $realtime;
+    @(posedge port_clock);
+    reg_ps = longint'(($realtime - start) * 1000.0);
+    common = real'(common_multiple(clk_ps, reg_ps)) / 1000.0;
+    if (common > 100000.0) begin
+      fail($sformatf("clk at %0d ps and reg_clk at %0d ps repeat their phase only every %0.1f ns", clk_ps, reg_ps,
+                     common));
+      return;
+    end
+
+    addr = staging_address(5);
+    anchor = $realtime;
+    latency = 0.0;
+    kept = 0;
+    for (int trial = 0; trial <= $size(offsets) + 1; trial++) begin
+      deadline = $realtime + common + 50000.0;
+      reset = (trial > 0 && trial <= $size(offsets));
+      offset = reset ? offsets[trial - 1] : 0.0;
+      value = beat_word(32'h5EED0000, trial) | 32'h01010101;
+      port_write(addr, value);
+      while (anchor < $realtime + 100.0) begin
+        anchor += common;
+      end
+      #(anchor - $realtime);
+
+      transfer.write = 1'b0;
+      transfer.addr = addr;
+      transfer.wdata = '0;
+      rises = ack_rises;
+      fall = -1.0;
+      rise = -1.0;
+      fork
+        port_transfer(transfer, 0);
+        if (reset) begin
+          #(latency - offset);
+          fall = $realtime;
+          pulse_core_reset();
+          rise = $realtime;
+        end
+      join
+      repeat (8) begin
+        @(negedge port_clock);
+      end
+      if (ack_rises - rises != 1) begin
+        fail($sformatf("read of %h with rst_n %0.1f ns before its acknowledge edge: %0d acknowledges", addr, offset,
+                       ack_rises - rises));
+      end
+
+      // undisturbed reads
+      due = anchor + latency;
+      if (!reset) begin
+        if (transfer.rdata != value) begin
+          fail($sformatf("undisturbed read of %h gave %h, expected %h", addr, transfer.rdata, value));
+        end
+        if (trial == 0) begin
+          latency = transfer.ack_time - anchor;
+          if (!transfer.acked || latency < offsets[$size(offsets) - 1] + 1.0) begin
+            fail($sformatf("undisturbed read of %h acknowledged %0.3f ns after its start, too early to place rst_n",
+                           addr, latency));
+            return;
+          end
+        end else if (transfer.ack_time > due + 0.001 || transfer.ack_time < due - 0.001) begin
+          fail($sformatf("undisturbed read of %h acknowledged at %0.3f ns, expected %0.3f ns as the clocks repeat",
+                         addr, transfer.ack_time, due));
+        end
+        continue;
+      end
+
+      // Before the second edge the front end cannot see the reset, so a read that the undisturbed
+      // run acknowledged at that edge is acknowledged there with its data.
+      what = $sformatf("read of %h with rst_n %0.1f ns before its acknowledge edge at %0.3f ns", addr, offset, due);
+      early = acked_ahead(transfer.acked, transfer.ack_time, fall);
+      on_edge = early && transfer.ack_time < due + 0.001 && transfer.ack_time > due - 0.001;
+      kept += early ? 1 : 0;
+      if (early && transfer.rdata != value) begin
+        fail($sformatf("%s: acknowledged at %0.3f ns ahead of the reset with %h, expected %h", what,
+                       transfer.ack_time, transfer.rdata, value));
+      end
+      if (!early && (transfer.ack_time < rise || transfer.rdata != 32'h0)) begin
+        fail($sformatf("%s: acknowledged at %0.3f ns with %h, expected after rst_n rose at %0.3f ns with 0", what,
+                       transfer.ack_time, transfer.rdata, rise));
+      end
+      if (offset < 2.0 * REG_PERIOD && !on_edge) begin
+        fail($sformatf("%s: acknowledged at %0.3f ns with %h, expected at that edge with %h", what, transfer.ack_time,
+                       transfer.rdata, value));
+      end
+      if (offset > 2.0 * REG_PERIOD && transfer.ack_time < rise) begin
+        fail($sformatf("%s: acknowledged at %0.3f ns, before rst_n rose at %0.3f ns", what, transfer.ack_time, rise));
+      end
+      if (!early && transfer.ack_time > rise + 12.0 * REG_PERIOD) begin
+        fail($sformatf("%s: acknowledged at %0.3f ns, more than 12 reg_clk edges after rst_n rose at %0.3f ns", what,
+                       transfer.ack_time, rise));
+      end
+      read_expect(addr, 32'h0, '1, $sformatf("staging after %s", what));
+    end
+    $display("read acknowledged %0.1f ns after its start, and ahead of rst_n in %0d of %0d trials", latency, kept,
+             $size(offsets));
   endtask
 
   task automatic test_core_reset();
@@ -1083,6 +1257,8 @@ module skc_tb;
       end
     end
     $display("staging write acknowledged ahead of rst_n in %0d of %0d sequences", acked_before_reset, 2 * length);
+
+    core_reset_near_ack();
   endtask
 
   // mid-frame core reset on a short case
@@ -1157,7 +1333,7 @@ module skc_tb;
     row_active = 1'b0;
     next_row = 0;
     rows_checked = 1'b1;
-    read_expect(staging_address(target), (transfer.acked && transfer.ack_time < fall) ? 32'h0 : value, '1,
+    read_expect(staging_address(target), acked_ahead(transfer.acked, transfer.ack_time, fall) ? 32'h0 : value, '1,
                 "staging write in flight at a mid-frame rst_n");
     read_expect(ADDR_CTRL, 32'h0, '1, "CTRL after mid-frame rst_n");
     read_expect(ADDR_STATUS, 32'h1, 32'h1FF, "STATUS after mid-frame rst_n");
@@ -1335,7 +1511,7 @@ module skc_tb;
           fail($sformatf("%s during write of %h: read %h, old %h, new %h, acknowledged %b", name, pending.addr, data,
                          staging_model[index], pending.wdata, pending.acked));
         end
-      end else if (pending.acked && pending.ack_time < fall) begin
+      end else if (acked_ahead(pending.acked, pending.ack_time, fall)) begin
         if (data != 32'h0) begin
           fail($sformatf("%s after acknowledged write of %h: read %h, expected the reset value", name, pending.addr,
                          data));
@@ -1356,7 +1532,8 @@ module skc_tb;
     if (kind != 0) begin
       ctrl = 32'h0;
       ctrl_mask = '1;
-      if (in_flight && pending.write && pending.addr == ADDR_CTRL && !(pending.acked && pending.ack_time < fall)) begin
+      if (in_flight && pending.write && pending.addr == ADDR_CTRL &&
+          !acked_ahead(pending.acked, pending.ack_time, fall)) begin
         ctrl_mask = 32'h1;
         if (kind == 1 || pending.acked) begin
           ctrl = pending.wdata & 32'h1;
