@@ -45,7 +45,7 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Core clock, slow corner | 8.51 ns, setup met | +0.231 ns worst slack | r7 sign-off | 82b034d (v1.0) |
 | Hold, slow and fast corners | met | +0.0132 ns worst (shift, fast); functional +0.090 ns (fast) | r7 sign-off | 82b034d (v1.0) |
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
-| Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; `doc/checks.rst`, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
+| Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; Project checks, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
 | Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2448 ns worst slack (r11: +0.2457 ns, r12: +0.2496 ns) | r13 sign-off | a1ca504 (flow inputs of f21550e) |
 | Hold, slow and fast corners (release 1.0.1) | met | +0.0747 ns worst (fast, both modes); r11 +0.0703 ns, r12 +0.0707 ns | r13 sign-off | a1ca504 |
@@ -73,7 +73,7 @@ The rows marked release 1.0.1 come from run r13 (`runs/r13_signoff.txt`), the re
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
-the sign-off, the own checks and the comparison (`runs/runs.rst`, r7). `runs/signoff.csv`
+the sign-off, the own checks and the comparison (Runs, record r7). `runs/signoff.csv`
 holds r13's sign-off record (r7's until release 1.0.1, then r11's), and run
 records and report excerpts are in `runs/`. The block is one flat
 level, so its sign-off timing is its flat timing.
@@ -93,7 +93,7 @@ Closed:
 - The clock tree of the plan: a hand-placed sg13g2_buf_16 trunk from the
   clock mux to two taps in each of eight regions, on Metal5 east-west and
   Metal4 north-south with a rule of double width and spacing, balancing by
-  script (`doc/plan.rst`, Clock tree).
+  script (design specification, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
 - Release 1.0.1 (f21550e's flow inputs, tagged on a1ca504): SIGNOFF PASS on r13, the clean build from an empty folder, and on its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`); SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
@@ -105,7 +105,7 @@ Closed:
 
 Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 and r13 passed every sign-off group.
 
-- Placement by data flow (the ask of the b1 review, `doc/design_review.rst`,
+- Placement by data flow (the ask of the b1 review, design review,
   I7 and I11) is not done. Each lane's filters still lie where the placer
   puts them: in r11 and r13 (the same placement) 10.5% and 19.6% of the two spectral filters' cell area
   lay in front of their banks' pins, and none of the lane 0 spatial filter
@@ -115,7 +115,7 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 a
   moving the spectral island 252 um west (t10, run r14) put 56.9% and 64.9%
   of the spectral filters in front of their pins, and r14's routed setup
   slack after repair was about 0.08 ns above r13's, but r14's ECO left clock trunk nets open in every round and
-  the stage failed, so the floorplan went back (`runs/runs.rst`, After
+  the stage failed, so the floorplan went back (Runs, After
   release 1.0.1). The lane 0 spatial filter stays south of its north-facing
   bank in every arrangement without seeds, since the register file and both
   evaluators fill the rows north of the spatial island.
@@ -145,7 +145,7 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 a
   so fast-corner figures at SRAM pins are estimates.
 - The decks did not check density; fill is left to the chip.
 
-Not as the plan asked (`doc/plan.rst`, Clock tree, As built):
+Not as the plan asked (design specification, Clock tree, As built):
 
 - Trunk buffers stand up to 700 um apart rather than about 400 um.
 - Large clock gates are cloned per region and also cut into parts of at
@@ -158,7 +158,7 @@ Not as the plan asked (`doc/plan.rst`, Clock tree, As built):
 `build/handoff/` and reads each one back with a tool, which fails the target
 on a view that can't be read. The list, with the integration notes that go
 with it (clock entry and insertion, resets, scan, supply straps, IR-drop
-share, decoupling, density), is in `doc/interface.rst`, Integration notes.
+share, decoupling, density), is in the interface specification, Integration notes.
 The pin order is `constraints/ihp/skc_pin_order.csv`, which the floorplan
 script places the pins from.
 
@@ -184,7 +184,7 @@ uncertainty (`runs/r7_handoff.txt`).
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
-placed cells, 35.0 mW (`runs/runs.rst`, r7).
+placed cells, 35.0 mW (Runs, record r7).
 
 ## Building
 
@@ -210,8 +210,8 @@ content of its inputs changes.
 
 The RTL was frozen at the RTL of ca2a857 (`rtl/`, reach R = 8), which every
 run from p2 to r7 was built from. From there an RTL change needs a reason
-from a report, a review or a failing test, named in its commit. Two changes
-have been made since, and the outline was not resized for either. The
+from a report, a review or a failing test, named in its commit. Three changes
+have been made since, and the outline was not resized for any of them. The
 kernel banks' readback copy (`rtl/skc_kernel_copy.sv`, 4625497), for the
 failure of run b1, where a kernel read register's one net fed both its
 multiplier and the register port across the die: it added 192 flops and
@@ -220,7 +220,16 @@ took the floorplan's utilization to 57.13%, over the own check's ceiling of
 a register read returns, chosen by the access's address bit 0 in front of
 the copy, beside the bank, in place of the half select in the register
 file: 96 flops, and 56.82% at the floorplan (`make floorplan` on the
-change). Neither change alters a cycle of the function.
+change). Neither change alters a cycle of the function. The third
+(9677f2f, review row S4) mends a reset crossing: a lone core reset cleared
+the front end's request level asynchronously, so it could change the
+acknowledge decision inside the setup window of `reg_ack` and `reg_rdata`,
+flops that only `reg_rst_n` clears. `rst_n` now reaches the front end
+through a two-flop synchronizer and withdraws the request at a `reg_clk`
+edge, and the core's read data loads under READY and KERNEL flops of their
+own. A core reset that meets an acknowledge now lets it through at the
+first or second `reg_clk` edge of the reset, with the whole value read
+(design specification, Resets). No other cycle of the function changes.
 
 The outline comes from the frozen netlist: 526,758 um2 of standard cells
 (synthesis without ABC's buffers) and 761,720 um2 of macros at 53% of the core,
