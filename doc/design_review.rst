@@ -178,8 +178,8 @@ diagram out of date, and the plan's text was corrected.
    * - I9
      - After its repair the ECO routed the block again and no step checked that route, which sign-off then failed.
      - High
-     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Since c8a722e the round extracts in a session of its own and routes again only the changed nets (the earlier failure to converge came from extracting in the routing session), and a net that antenna diodes take over its fanout limit is buffered. Since f21550e each round also counts an open route as a miss (a driver that OpenSTA finds partially unannotated once the round's SPEF is read) and routes that net again: the partial route had left the scan clock trunk open in r11 and r12 and three core clock trunk nets in trial e2, with empty violation reports.
-     - Runs r8, r9 and r10 (full re-route each round); trials e1 and e2 (partial route, on r8's and r10's databases; e2 ran the buffering after antenna diodes); r11 and r12 (the open trunk found and routed again in round 2)
+     - The ECO runs in rounds: each round extracts the routes at sign-off's corners and checks setup, hold, slew, capacitance and fanout against acceptance margins, and the stage fails on a miss after the fourth. Since c8a722e the round extracts in a session of its own and routes again only the changed nets (the earlier failure to converge came from extracting in the routing session), and a net that antenna diodes take over its fanout limit is buffered. Since f21550e each round also counts an open route as a miss (a driver that OpenSTA finds partially unannotated once the round's SPEF is read) and routes that net again: the partial route had left the scan clock trunk open in r11 and r12 and three core clock trunk nets in trial e2, with empty violation reports. Since 5b8caca a round that finds an open route also routes every net with a non-default rule again, since the trunks, routed one at a time among the others' wires, broke again in the next round (r14); the stage runs up to five rounds.
+     - Runs r8, r9 and r10 (full re-route each round); trials e1 and e2 (partial route, on r8's and r10's databases; e2 ran the buffering after antenna diodes); r11 and r12 (the open trunk found and routed again in round 2); trial e3 and runs r15 and r16 (every non-default-rule net routed again in round 2, no open in round 3)
    * - I10
      - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
      - Medium
@@ -188,5 +188,5 @@ diagram out of date, and the plan's text was corrected.
    * - I11
      - With 75% of the spare channel width west of the spectral island, both spectral filters lay in that western part, beside their banks: in r11 10.5% (lane 0) and 19.6% (lane 1) of their cell area lay in front of their banks' pin edges, and the lane 0 spatial filter lay south of the spatial island while its bank faces north (0%).
      - Medium
-     - None taken yet. Moving the spectral island 252 um west put 56.9% and 64.9% of the spectral filters in front of their pins (trial t10), but its build r14 failed the ECO stage on clock trunk nets that each round's partial route left open, so 8394bc2 took the floorplan back. Unit seeds for global placement (t6, t7) and other spatial bank arrangements (t8, t9) were not taken either. The lane 0 spatial filter stays south of its north-facing bank, since the register file and both evaluators fill the rows north of the spatial island. The item stays open.
-     - Trials t6 to t10 and run r14 in ``runs/runs.rst``
+     - None taken yet. Moving the spectral island 252 um west put 56.9% and 64.9% of the spectral filters in front of their pins (trial t10), but its build r14 failed the ECO stage on clock trunk nets that each round's partial route left open, so 8394bc2 took the floorplan back. With the ECO's open-route change (5b8caca), r16, the move on release 1.0.2's RTL, passed sign-off (+0.3346 ns setup) with 54.3% and 63.2% of the spectral filters in front of their pins; release 1.0.2 keeps the old floorplan. Unit seeds for global placement (t6, t7) and other spatial bank arrangements (t8, t9) were not taken either. The lane 0 spatial filter stays south of its north-facing bank, since the register file and both evaluators fill the rows north of the spatial island. The item stays open.
+     - Trials t6 to t10 and runs r14 and r16 in ``runs/runs.rst``

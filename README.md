@@ -9,7 +9,7 @@ repository holds the IHP SG13G2 implementation at 117.5 MHz (8.51 ns), one
 flat block `skc` with ten SRAM macros, and the sky130 reference synthesis at
 105 MHz whose output must match it beat for beat.
 
-![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r13)](runs/skc_layout.png)
+![Floorplan of the routed skc: SRAM macros, placed cells and the clock trunk (run r15)](runs/skc_layout.png)
 
 **Release 1.0's sign-off did not hold on a clean rebuild.** Run r7 gave
 SIGNOFF PASS, but a clean `make signoff` of the same flow inputs on another
@@ -34,9 +34,16 @@ SIGNOFF PASS (+0.2448 ns setup, +0.0747 ns hold), with own checks, the
 sky130 comparison, `make handoff` and the release run passing
 (`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`).
 
+Release 1.0.2 mends a reset crossing in the register-port front end (review
+row S4): the core reset now reaches it through a synchronizer, so no
+front-end flop changes between `reg_clk` edges through `rst_n`. Its build
+r15 (RTL of 9677f2f, flow inputs of 27f4824, 8 threads) gave **SIGNOFF
+PASS** (setup +0.2279 ns, hold +0.0313 ns, no electrical pin over), with
+the own checks and the sky130 comparison passing (`runs/r15_signoff.txt`).
+
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
-coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r13's.
+coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r15's.
 
 ## Targets and results
 
@@ -47,17 +54,17 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; Project checks, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.1) | 8.51 ns, setup met | +0.2448 ns worst slack (r11: +0.2457 ns, r12: +0.2496 ns) | r13 sign-off | a1ca504 (flow inputs of f21550e) |
-| Hold, slow and fast corners (release 1.0.1) | met | +0.0747 ns worst (fast, both modes); r11 +0.0703 ns, r12 +0.0707 ns | r13 sign-off | a1ca504 |
-| Clock insertion and skew (release 1.0.1) | at most 3.0 ns and 0.6 ns | 2.366 ns and 0.292 ns slow, 1.050 ns and 0.136 ns fast, with sign-off's SPEF; r11 2.365 and 0.294 ns, r12 2.363 and 0.288 ns slow | r13, own clock check | a1ca504 |
-| Slew, capacitance, fanout (release 1.0.1) | Liberty's limits | 0 pins over at every corner; worst capacitance 255.5 fF against 300 fF | r13 sign-off | a1ca504 |
-| Utilization (release 1.0.1) | own check: 52% to 57% at the floorplan with scan flops | 56.82% at the floorplan, 61.05% routed | r13, `scripts/utilization.tcl` | a1ca504 |
-| IR drop and power (release 1.0.1) | at most 3% per rail; none set | 0.1162% (1.39 mV); 34.5 mW on the 48-row workload | r13 sign-off | a1ca504 |
-| sky130 output and timing (release 1.0.1) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r13, `scripts/compare_sky130.sh`, `make sky130` | a1ca504 |
-| Throughput and latency (release 1.0.1) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r13 sign-off | a1ca504 |
-| Standard cells and outline (release 1.0.1) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,340 logic cells by sign-off's count, 51,225 placed; die 2,571,429 um2 | r13 sign-off | a1ca504 |
-| Global route overflow (release 1.0.1) | none | 0 on every layer | r13 | a1ca504 |
-| Detailed route violations, DRC, LVS (release 1.0.1) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r13 sign-off | a1ca504 |
+| Core clock, slow corner (release 1.0.2) | 8.51 ns, setup met | +0.2279 ns worst slack (release 1.0.1: r13 +0.2448 ns, r11 +0.2457 ns, r12 +0.2496 ns) | r15 sign-off | v1.0.2 (flow inputs and RTL of 27f4824) |
+| Hold, slow and fast corners (release 1.0.2) | met | +0.0313 ns worst (shift, fast); functional +0.0723 ns (fast); release 1.0.1: r13 +0.0747 ns | r15 sign-off | v1.0.2 |
+| Clock insertion and skew (release 1.0.2) | at most 3.0 ns and 0.6 ns | 2.492 ns and 0.228 ns slow, 1.090 ns and 0.091 ns fast, with sign-off's SPEF; r13 2.366 and 0.292 ns slow | r15, own clock check | v1.0.2 |
+| Slew, capacitance, fanout (release 1.0.2) | Liberty's limits | 0 pins over at every corner; worst capacitance 261.6 fF against 300 fF | r15 sign-off | v1.0.2 |
+| Utilization (release 1.0.2) | own check: 52% to 57% at the floorplan with scan flops | 56.83% at the floorplan, 61.13% routed | r15, `scripts/utilization.tcl` | v1.0.2 |
+| IR drop and power (release 1.0.2) | at most 3% per rail; none set | 0.1415% (1.70 mV); 34.9 mW on the 48-row workload | r15 sign-off | v1.0.2 |
+| sky130 output and timing (release 1.0.2) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r15, `scripts/compare_sky130.sh`, `make sky130` | v1.0.2 |
+| Throughput and latency (release 1.0.2) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r15 sign-off | v1.0.2 |
+| Standard cells and outline (release 1.0.2) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,400 logic cells by sign-off's count, 51,362 placed; die 2,571,429 um2 | r15 sign-off | v1.0.2 |
+| Global route overflow (release 1.0.2) | none | 0 on every layer | r15 | v1.0.2 |
+| Detailed route violations, DRC, LVS (release 1.0.2) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r15 sign-off | v1.0.2 |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -69,12 +76,12 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.1 come from run r13 (`runs/r13_signoff.txt`), the release built from an empty folder, and, where named, r11 and r12 (`runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.2 come from run r15 (`runs/r15_signoff.txt`), and the release 1.0.1 figures named in them from r13, r11 and r12 (`runs/r13_signoff.txt`, `runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
 the sign-off, the own checks and the comparison (Runs, record r7). `runs/signoff.csv`
-holds r13's sign-off record (r7's until release 1.0.1, then r11's), and run
+holds r15's sign-off record (r7's until release 1.0.1, then r11's and r13's), and run
 records and report excerpts are in `runs/`. The block is one flat
 level, so its sign-off timing is its flat timing.
 
@@ -95,6 +102,15 @@ Closed:
   Metal4 north-south with a rule of double width and spacing, balancing by
   script (design specification, Clock tree).
 - Scan: eight chains by location, shifted through by the own scan check.
+- The core reset's crossing into the register-port front end (review row
+  S4): `rst_n` reaches the front end through a two-flop synchronizer, every
+  front-end flop changes only at `reg_clk` edges or through `reg_rst_n`, and
+  the bench's `+test=core_reset` puts `rst_n` at eleven points before a
+  read's acknowledge edge (the RTL before the change fails it). Release
+  1.0.2 (flow inputs and RTL of 27f4824): SIGNOFF PASS on r15, own checks
+  and sky130 comparison PASS (`runs/r15_signoff.txt`), SIGNOFF PASS on
+  its database with `--release` (`runs/r15_release.txt`), and `make handoff`
+  passed (`runs/r15_handoff.txt`).
 - Release 1.0.1 (f21550e's flow inputs, tagged on a1ca504): SIGNOFF PASS on r13, the clean build from an empty folder, and on its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`); SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
@@ -103,7 +119,12 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 and r13 passed every sign-off group.
+Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, r13 and r15 passed every sign-off group.
+
+- Left open by reasoning (review row S4): if `rst_n` falls within the hold
+  window of the core edge that raises the completion level, a runt on that
+  level could pass the front end's synchronizer ahead of the reset and
+  acknowledge a read loaded at that edge. No simulation shows it.
 
 - Placement by data flow (the ask of the b1 review, design review,
   I7 and I11) is not done. Each lane's filters still lie where the placer
@@ -116,23 +137,28 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12 a
   of the spectral filters in front of their pins, and r14's routed setup
   slack after repair was about 0.08 ns above r13's, but r14's ECO left clock trunk nets open in every round and
   the stage failed, so the floorplan went back (Runs, After
-  release 1.0.1). The lane 0 spatial filter stays south of its north-facing
-  bank in every arrangement without seeds, since the register file and both
-  evaluators fill the rows north of the spatial island.
+  release 1.0.1). With the ECO's open-route change (5b8caca) the move built
+  through its ECO: r16, the move on release 1.0.2's RTL, put 54.3% and
+  63.2% of the spectral filters in front of their pins (r15: 12.1% and
+  22.3%), its ECO was clean in round 3 at +0.335 ns (r15: +0.228 ns), and
+  it passed sign-off (+0.3346 ns setup, +0.0187 ns hold,
+  `runs/r16_signoff.txt`).
+  Release 1.0.2 keeps release 1.0.1's floorplan. The lane 0 spatial filter
+  stays south of its north-facing bank in every arrangement without seeds
+  (0% in r15 and r16), since the register file and both evaluators fill the
+  rows north of the spatial island.
 - The ECO's partial route rips up and reroutes wires of nets that it did
-  not touch, and has left clock trunk nets open (r11, r12, r13, r14, trial e2) with
-  an empty violation report. Since f21550e each round counts an open route
-  as a miss and routes that net again, and in r11, r12 and r13 one extra
-  round mended it; the stage fails if opens remain after four rounds. The
-  notes of `signoff help closing` (ECOs) record the same behaviour of the
-  detailed router: in an incremental route it also moves neighbouring nets
-  and the clock trunks, and neither a FIXED wire type nor don't-touch holds
-  them. Holding them would take a route in a scratch session from the DEF,
-  with the held nets made special, which was not tried here. In r14, on the
-  moved floorplan, the opens came back every round and the ECO stage
-  failed; in trial e3, on r14's database, routing every net with a
-  non-default rule again together, once a round found one open, cleared
-  them in one round. That change is not yet in the flow.
+  not touch, and has left clock trunk nets open (r11 to r16, trial e2) with
+  an empty violation report. Each round counts an open route as a miss, and
+  since 5b8caca a round that finds one routes every net with a non-default
+  rule again, so that the trunks and the tree's upper nets are routed
+  together; the stage fails if opens remain after five rounds. In r15 (2
+  trunks open in round 2) and r16 (7) round 3 was clean. The notes of
+  `signoff help closing` (ECOs) record the same behaviour of the detailed
+  router: in an incremental route it also moves neighbouring nets and the
+  clock trunks, and neither a FIXED wire type nor don't-touch holds them.
+  Holding them would take a route in a scratch session from the DEF, with
+  the held nets made special, which was not tried here.
 - Builds differ from the clock tree on, machine to machine (b1 against d1
   and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
   threads, differ from the tree step on, while d1 and d2 agreed. The thread
@@ -171,9 +197,10 @@ script places the pins from.
 | SPEF at the slow and fast corners, as sign-off extracts | `skc_slow.spef`, `skc_fast.spef` |
 | Stand-alone SDC by mode and corner, budgets as numbers | `skc_func_slow.sdc`, `skc_func_fast.sdc`, `skc_shift_slow.sdc`, `skc_shift_fast.sdc` |
 
-On r7 the target took 12.5 minutes at one thread and every read-back passed;
-the models' port arcs equal the block's own timing without OCV and clock
-uncertainty (`runs/r7_handoff.txt`).
+On r15, release 1.0.2's build, the target took 12 minutes at three threads
+and every read-back passed; the models' port arcs equal the block's own
+timing without OCV and clock uncertainty (`runs/r15_handoff.txt`; r7's in
+`runs/r7_handoff.txt`).
 
 ## Releases
 
@@ -181,6 +208,7 @@ uncertainty (`runs/r7_handoff.txt`).
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
 | 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r13 (clean, 8 threads), r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r13 (+0.2448 ns setup, +0.0747 ns hold) and on its database with `--release`; SIGNOFF PASS on r11 (+0.2457, +0.0703) and with `--release`; SIGNOFF PASS on r12 (+0.2496, +0.0707) | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
+| 1.0.2 | tag `v1.0.2` (flow inputs and RTL of 27f4824) | r15 (8 threads) | SIGNOFF PASS on r15 (+0.2279 ns setup, +0.0313 ns hold) and on its database with `--release` | Mends the core reset's crossing into the register-port front end (review row S4); a core reset that meets an acknowledge now lets it through at the first or second `reg_clk` edge of the reset, with the whole value read. One build only; the floorplan is release 1.0.1's. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
