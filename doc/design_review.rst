@@ -183,8 +183,8 @@ diagram out of date, and the plan's text was corrected.
    * - I10
      - Builds diverged: b1's estimates equalled r7's at placement, differed by 1 ps after the tree and by 51 ps at global route, and its sign-off setup by 0.4 ns.
      - Medium
-     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. r11 and r12 (8 and 4 threads) equal each other to the byte through detailed placement and differ from the tree on. Margin is shown instead on two builds of the release inputs each time: r10 and r9, and r11 and r12.
-     - Runs d1, d2, r8a, r9, r10, r11 and r12
+     - Two builds here (d1, d2) were equal to the byte at every stage; b1 equals them up to placement and differs from the tree on. r10 and r8a (same inputs, same machine, 8 threads) also differ from the tree on, so builds differ run to run and machine to machine from the tree step. r11 and r12 (8 and 4 threads) equal each other to the byte through detailed placement and differ from the tree on, and so do r15, r17 and r18, where r15 and r17 ran at the same thread count. Margin is shown instead on two builds of the release inputs each time: r10 and r9, r11 and r12, and for release 1.0.2 r17 and r18 beside r15.
+     - Runs d1, d2, r8a, r9, r10, r11, r12, r15, r17 and r18
    * - I11
      - With 75% of the spare channel width west of the spectral island, both spectral filters lay in that western part, beside their banks: in r11 10.5% (lane 0) and 19.6% (lane 1) of their cell area lay in front of their banks' pin edges, and the lane 0 spatial filter lay south of the spatial island while its bank faces north (0%).
      - Medium

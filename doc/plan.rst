@@ -488,8 +488,8 @@ Core reset alone
 While ``rst_n`` is asserted, the pixel output is 0, the pixel input is ignored,
 and register requests wait without an acknowledge, apart from the acknowledge
 that the front end may still give in the first two ``reg_clk`` edges of the
-reset (below). A row in progress is cut
-off. All registers return to their reset values. The kernel banks, the row
+reset (below). A row in progress is cut off. All registers return to their
+reset values. The kernel banks, the row
 store and the staged kernel half word become undefined, so software must
 reload every kernel bank before it sets ENABLE again, and the testbench
 treats the kernels as lost after each core reset.

@@ -40,6 +40,10 @@ front-end flop changes between `reg_clk` edges through `rst_n`. Its build
 r15 (RTL of 9677f2f, flow inputs of 27f4824, 8 threads) gave **SIGNOFF
 PASS** (setup +0.2279 ns, hold +0.0313 ns, no electrical pin over), with
 the own checks and the sky130 comparison passing (`runs/r15_signoff.txt`).
+The tag built again from empty folders, at 8 threads (r17) and at 4 (r18),
+gave SIGNOFF PASS too (+0.2188 and +0.2248 ns setup, +0.0293 and +0.0344 ns
+hold), with own checks and comparison passing (`runs/r17_signoff.txt`,
+`runs/r18_signoff.txt`).
 
 A second picture shows the clock tree: the trunk, the taps and the eight tap
 regions ([runs/skc_clock.png](runs/skc_clock.png)), and a third the placed cells
@@ -54,9 +58,9 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; Project checks, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.2) | 8.51 ns, setup met | +0.2279 ns worst slack (release 1.0.1: r13 +0.2448 ns, r11 +0.2457 ns, r12 +0.2496 ns) | r15 sign-off | v1.0.2 (flow inputs and RTL of 27f4824) |
-| Hold, slow and fast corners (release 1.0.2) | met | +0.0313 ns worst (shift, fast); functional +0.0723 ns (fast); release 1.0.1: r13 +0.0747 ns | r15 sign-off | v1.0.2 |
-| Clock insertion and skew (release 1.0.2) | at most 3.0 ns and 0.6 ns | 2.492 ns and 0.228 ns slow, 1.090 ns and 0.091 ns fast, with sign-off's SPEF; r13 2.366 and 0.292 ns slow | r15, own clock check | v1.0.2 |
+| Core clock, slow corner (release 1.0.2) | 8.51 ns, setup met | +0.2279 ns worst slack (r17 +0.2188 ns, r18 +0.2248 ns; release 1.0.1: r13 +0.2448 ns, r11 +0.2457 ns, r12 +0.2496 ns) | r15 sign-off | v1.0.2 (flow inputs and RTL of 27f4824) |
+| Hold, slow and fast corners (release 1.0.2) | met | +0.0313 ns worst (shift, fast); functional +0.0723 ns (fast); r17 +0.0293 ns, r18 +0.0344 ns; release 1.0.1: r13 +0.0747 ns | r15 sign-off | v1.0.2 |
+| Clock insertion and skew (release 1.0.2) | at most 3.0 ns and 0.6 ns | 2.492 ns and 0.228 ns slow, 1.090 ns and 0.091 ns fast, with sign-off's SPEF; r17 2.490 and 0.228 ns, r18 2.489 and 0.227 ns slow; r13 2.366 and 0.292 ns slow | r15, own clock check | v1.0.2 |
 | Slew, capacitance, fanout (release 1.0.2) | Liberty's limits | 0 pins over at every corner; worst capacitance 261.6 fF against 300 fF | r15 sign-off | v1.0.2 |
 | Utilization (release 1.0.2) | own check: 52% to 57% at the floorplan with scan flops | 56.83% at the floorplan, 61.13% routed | r15, `scripts/utilization.tcl` | v1.0.2 |
 | IR drop and power (release 1.0.2) | at most 3% per rail; none set | 0.1415% (1.70 mV); 34.9 mW on the 48-row workload | r15 sign-off | v1.0.2 |
@@ -76,7 +80,7 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.2 come from run r15 (`runs/r15_signoff.txt`), and the release 1.0.1 figures named in them from r13, r11 and r12 (`runs/r13_signoff.txt`, `runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The rows marked release 1.0.2 come from run r15 (`runs/r15_signoff.txt`), with r17 and r18 where named, and the release 1.0.1 figures named in them from r13, r11 and r12 (`runs/r13_signoff.txt`, `runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
@@ -110,7 +114,9 @@ Closed:
   1.0.2 (flow inputs and RTL of 27f4824): SIGNOFF PASS on r15, own checks
   and sky130 comparison PASS (`runs/r15_signoff.txt`), SIGNOFF PASS on
   its database with `--release` (`runs/r15_release.txt`), and `make handoff`
-  passed (`runs/r15_handoff.txt`).
+  passed (`runs/r15_handoff.txt`). The tag built again from empty folders
+  at 8 and 4 threads (r17, r18): SIGNOFF PASS, own checks and comparison
+  PASS (`runs/r17_signoff.txt`, `runs/r18_signoff.txt`).
 - Release 1.0.1 (f21550e's flow inputs, tagged on a1ca504): SIGNOFF PASS on r13, the clean build from an empty folder, and on its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r13_signoff.txt`, `runs/r13_release.txt`, `runs/r13_handoff.txt`); SIGNOFF PASS on r11 and its release run, own checks and sky130 comparison PASS, `make handoff` passed (`runs/r11_signoff.txt`, `runs/r11_release.txt`, `runs/r11_handoff.txt`); the same inputs built at 4 threads (r12): SIGNOFF PASS, own checks and comparison PASS. Release 1.0.1's flow inputs of 73b5e52 also passed sign-off on r10 and r9.
 - Sign-off of r7: SIGNOFF PASS, 29 groups passed, among them timing at
   three corners in both modes, electrical, routing, antennas, IR drop, LVS
@@ -119,7 +125,7 @@ Closed:
   (`runs/r7_own_checks.txt`).
 - The hand-off views and the pin order.
 
-Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, r13 and r15 passed every sign-off group.
+Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, r13, r15, r16, r17 and r18 passed every sign-off group.
 
 - Left open by reasoning (review row S4): if `rst_n` falls within the hold
   window of the core edge that raises the completion level, a runt on that
@@ -160,10 +166,12 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, 
   Holding them would take a route in a scratch session from the DEF, with
   the held nets made special, which was not tried here.
 - Builds differ from the clock tree on, machine to machine (b1 against d1
-  and d2) and run to run: r10 and r8a, same inputs, same machine, both at 8
-  threads, differ from the tree step on, while d1 and d2 agreed. The thread
-  count changes it too (r9); r11 and r12 (8 and 4 threads) equal each other
-  through detailed placement and differ from the tree on.
+  and d2) and run to run: r10 and r8a, and r15 and r17, each pair the same
+  inputs on the same machine at 8 threads, differ from the tree step on,
+  while d1 and d2 agreed. The thread count changes it too (r9); r11 and r12
+  (8 and 4 threads), and r15, r17 and r18, equal each other through
+  detailed placement and differ from the tree on. The three builds of
+  release 1.0.2 spread by 9 ps in setup and 5 ps in hold.
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
   1 in the same cycle as the correct one and never again before a reload.
@@ -208,7 +216,7 @@ timing without OCV and clock uncertainty (`runs/r15_handoff.txt`; r7's in
 |---|---|---|---|---|
 | 1.0 | 82b034d, tag `v1.0` | r7 | SIGNOFF PASS on r7, and on r7's database with `--release` | A clean rebuild of its flow inputs (e81226e) on another machine of the same kind, run b1, gave SIGNOFF FAIL: setup -0.170 ns at the slow corner, one pin 311.6 fF against 300 fF, two pins 2.559 ns against a 2.507 ns slew limit (`runs/b1_signoff.txt`). Its own checks and sky130 comparison passed. Release 1.0's sign-off does not hold on a rebuild. |
 | 1.0.1 | tag `v1.0.1` (flow inputs and RTL of f21550e) | r13 (clean, 8 threads), r11 (8 threads), r12 (4 threads) | SIGNOFF PASS on r13 (+0.2448 ns setup, +0.0747 ns hold) and on its database with `--release`; SIGNOFF PASS on r11 (+0.2457, +0.0703) and with `--release`; SIGNOFF PASS on r12 (+0.2496, +0.0707) | The copy was cut to a half word (a0d809d) after r10 and r9, built from 73b5e52's flow inputs, passed sign-off but failed the own utilization check (57.13%). r11's first sign-off failed on one open net that the ECO's partial route left; f21550e catches it. |
-| 1.0.2 | tag `v1.0.2` (flow inputs and RTL of 27f4824) | r15 (8 threads) | SIGNOFF PASS on r15 (+0.2279 ns setup, +0.0313 ns hold) and on its database with `--release` | Mends the core reset's crossing into the register-port front end (review row S4); a core reset that meets an acknowledge now lets it through at the first or second `reg_clk` edge of the reset, with the whole value read. One build only; the floorplan is release 1.0.1's. |
+| 1.0.2 | tag `v1.0.2` (flow inputs and RTL of 27f4824) | r15 (8 threads), r17 (clean, 8 threads), r18 (clean, 4 threads) | SIGNOFF PASS on r15 (+0.2279 ns setup, +0.0313 ns hold) and on its database with `--release`; SIGNOFF PASS on r17 (+0.2188, +0.0293) and r18 (+0.2248, +0.0344) | Mends the core reset's crossing into the register-port front end (review row S4); a core reset that meets an acknowledge now lets it through at the first or second `reg_clk` edge of the reset, with the whole value read. The floorplan is release 1.0.1's. |
 
 Release 1.0's figures, from r7: setup +0.231 ns, hold +0.0132 ns, clock
 insertion 2.882 ns and arrival spread 0.590 ns by the own check, 51,433
