@@ -58,17 +58,17 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Clock insertion from the pin | at most 3.0 ns | 2.882 ns (2.907 ns with sign-off's slow SPEF) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Clock skew | at most 0.6 ns | 0.590 ns arrival spread (0.571 ns with sign-off's slow SPEF; Project checks, Skew figures) | r7, `scripts/clock_report.tcl` | 82b034d (v1.0) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over at every corner; SRAM input slews at most 0.157 ns against 0.595 ns | r7 sign-off | 82b034d (v1.0) |
-| Core clock, slow corner (release 1.0.2) | 8.51 ns, setup met | +0.2279 ns worst slack (r17 +0.2188 ns, r18 +0.2248 ns; release 1.0.1: r13 +0.2448 ns, r11 +0.2457 ns, r12 +0.2496 ns) | r15 sign-off | v1.0.2 (flow inputs and RTL of 27f4824) |
-| Hold, slow and fast corners (release 1.0.2) | met | +0.0313 ns worst (shift, fast); functional +0.0723 ns (fast); r17 +0.0293 ns, r18 +0.0344 ns; release 1.0.1: r13 +0.0747 ns | r15 sign-off | v1.0.2 |
-| Clock insertion and skew (release 1.0.2) | at most 3.0 ns and 0.6 ns | 2.492 ns and 0.228 ns slow, 1.090 ns and 0.091 ns fast, with sign-off's SPEF; r17 2.490 and 0.228 ns, r18 2.489 and 0.227 ns slow; r13 2.366 and 0.292 ns slow | r15, own clock check | v1.0.2 |
-| Slew, capacitance, fanout (release 1.0.2) | Liberty's limits | 0 pins over at every corner; worst capacitance 261.6 fF against 300 fF | r15 sign-off | v1.0.2 |
-| Utilization (release 1.0.2) | own check: 52% to 57% at the floorplan with scan flops | 56.83% at the floorplan, 61.13% routed | r15, `scripts/utilization.tcl` | v1.0.2 |
-| IR drop and power (release 1.0.2) | at most 3% per rail; none set | 0.1415% (1.70 mV); 34.9 mW on the 48-row workload | r15 sign-off | v1.0.2 |
-| sky130 output and timing (release 1.0.2) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r15, `scripts/compare_sky130.sh`, `make sky130` | v1.0.2 |
-| Throughput and latency (release 1.0.2) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r15 sign-off | v1.0.2 |
-| Standard cells and outline (release 1.0.2) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,400 logic cells by sign-off's count, 51,362 placed; die 2,571,429 um2 | r15 sign-off | v1.0.2 |
-| Global route overflow (release 1.0.2) | none | 0 on every layer | r15 | v1.0.2 |
-| Detailed route violations, DRC, LVS (release 1.0.2) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r15 sign-off | v1.0.2 |
+| Core clock, slow corner (release 1.0.2) | 8.51 ns, setup met | +0.2279 ns worst slack (r17 +0.2188 ns, r18 +0.2248 ns; release 1.0.1: r13 +0.2448 ns, r11 +0.2457 ns, r12 +0.2496 ns) | r15 sign-off | 8935628 for r15, 0d2d4ad (tag v1.0.2) for r17 and r18; flow inputs and RTL of 27f4824 |
+| Hold, slow and fast corners (release 1.0.2) | met | +0.0313 ns worst (shift, fast); functional +0.0723 ns (fast); r17 +0.0293 ns, r18 +0.0344 ns; release 1.0.1: r13 +0.0747 ns | r15 sign-off | 8935628 for r15, 0d2d4ad (tag v1.0.2) for r17 and r18 |
+| Clock insertion and skew (release 1.0.2) | at most 3.0 ns and 0.6 ns | 2.492 ns and 0.228 ns slow, 1.090 ns and 0.091 ns fast, with sign-off's SPEF; r17 2.490 and 0.228 ns, r18 2.489 and 0.227 ns slow; r13 2.366 and 0.292 ns slow | r15, own clock check | 8935628 for r15, 0d2d4ad (tag v1.0.2) for r17 and r18 |
+| Slew, capacitance, fanout (release 1.0.2) | Liberty's limits | 0 pins over at every corner; worst capacitance 261.6 fF against 300 fF | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| Utilization (release 1.0.2) | own check: 52% to 57% at the floorplan with scan flops | 56.83% at the floorplan, 61.13% routed | r15, `scripts/utilization.tcl` | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| IR drop and power (release 1.0.2) | at most 3% per rail; none set | 0.1415% (1.70 mV); 34.9 mW on the 48-row workload | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| sky130 output and timing (release 1.0.2) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r15, `scripts/compare_sky130.sh`, `make sky130` | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| Throughput and latency (release 1.0.2) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| Standard cells and outline (release 1.0.2) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,400 logic cells by sign-off's count, 51,362 placed; die 2,571,429 um2 | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| Global route overflow (release 1.0.2) | none | 0 on every layer | r15 | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| Detailed route violations, DRC, LVS (release 1.0.2) | none | 0 (router, every ECO round); routing check passed; DRC decks 0 markers (density not checked); LVS clean | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
 | Throughput, cycles a band row | at most 520 | 512 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Latency, input row b+3 to output row b | at most 24 cycles | 18 | bench `+test=workload`, r7 sign-off | 82b034d (v1.0) |
 | Standard cells | about 31,000 (ceiling 62,000) | 40,223 logic cells by sign-off's count (buffers and ties aside); 51,433 placed in r7 | r7 sign-off | 82b034d (v1.0) |
@@ -131,6 +131,13 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, 
   window of the core edge that raises the completion level, a runt on that
   level could pass the front end's synchronizer ahead of the reset and
   acknowledge a read loaded at that edge. No simulation shows it.
+- The bench checks the core reset's crossing only by its outcome at the
+  ports: it may not look inside the design, and a zero-delay simulation
+  cannot show a flop's input changing inside its setup window. The
+  acknowledge's own `core_rst_n` term is not seen by any run, since the
+  completion level falls through the same synchronizer depth.
+- The integration notes of the interface specification give release 1.0's
+  figures (run r7), as they say; they were not redrawn for 1.0.1 or 1.0.2.
 
 - Placement by data flow (the ask of the b1 review, design review,
   I7 and I11) is not done. Each lane's filters still lie where the placer
