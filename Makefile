@@ -160,8 +160,12 @@ check-floorplan: place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py --selftest $(RESULTS)/placed.odb
 
 # Continuous integration
+# The sky130 reference is synthesized and its netlist runs every bench test,
+# with the workload's output compared beat for beat against the IHP RTL.
 ci:
 	signoff run signoff/skc.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-function
+	$(MAKE) sky130
+	scripts/compare_sky130.sh --ihp-rtl --all-tests --selftest
 	$(MAKE) place
 	signoff run signoff/skc.toml --early $(RESULTS)/placed.odb --out build/ci/signoff-early
 	$(MAKE) check-floorplan
