@@ -8,13 +8,15 @@ usage: scripts/compare_sky130.sh [options] [IHP_NETLIST]
 
 Runs the testbench's workload with +trace on build/sky130/skc.v and on the IHP
 netlist (default build/skc/final.v, else build/skc/synth.v) and compares the
-output beats. Exit 0 only when both benches pass and the traces are identical.
+output beats. Exit 0 only when both benches pass, the traces are identical and
+no sky130 SRAM was written and read at one address in one cycle.
 
   --ihp-rtl      take the IHP side from the RTL in design.json
   --bench FILE   testbench to build in place of tb/skc_tb.sv
   --all-tests    also run every other bench test on the sky130 netlist
   --selftest     also show the comparison failing on a trace with one beat
-                 changed and on a trace cut short
+                 changed and on a trace cut short, and the SRAM access count
+                 failing on a log with one same-address access
 EOF
 }
 
@@ -215,8 +217,6 @@ for name in sky130 ihp; do
   grep -q '^BENCH PASS' $work/$name.workload.log || { echo "$name: no BENCH PASS in $work/$name.workload.log"; status=1; }
   grep '^TRACE ' $work/$name.workload.log > $work/$name.trace || true
 done
-sram_warnings=$(grep -c 'WARNING: Writing and reading' $work/sky130.workload.log || true)
-echo "sky130 SRAM same-address warnings: $sram_warnings"
 echo "comparing sky130 netlist with $ihp_label"
 compare $work/ihp.trace $work/sky130.trace || status=1
 
@@ -240,12 +240,46 @@ if [ $selftest = 1 ]; then
 fi
 
 # Other tests on the sky130 netlist
+sky130_logs=($work/sky130.workload.log)
 if [ $all_tests = 1 ]; then
   for test in $(python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))"); do
     [ $test = workload ] && continue
     run sky130 $test +period_ns=$sky130_period
     grep -q '^BENCH PASS' $work/sky130.$test.log || status=1
+    sky130_logs+=($work/sky130.$test.log)
   done
+fi
+
+# Same-address accesses
+# A sky130 1RW+1R macro gives undefined read data when port 0 writes the
+# address that port 1 reads in the same cycle, and its model prints a warning.
+# The row store delays each write by one cycle so that this never happens,
+# and its read data is used only on valid beats, so such an access may not
+# show at the outputs: it is counted over the runs here instead.
+same_address() {
+  local total=0 count log
+  for log in "$@"; do
+    [ -f $log ] || { echo "no $log" >&2; echo missing; return; }
+    count=$(grep -c 'WARNING: Writing and reading' $log || true)
+    total=$((total + count))
+  done
+  echo $total
+}
+
+accesses=$(same_address "${sky130_logs[@]}")
+echo "sky130 SRAM same-address accesses: $accesses in ${#sky130_logs[@]} runs"
+[ "$accesses" = 0 ] || status=1
+
+if [ $selftest = 1 ]; then
+  { cat $work/sky130.workload.log
+    echo "1000 WARNING: Writing and reading addr0=000000001 and addr1=000000001 simultaneously!"
+  } > $work/selftest_same_address.log
+  if [ "$(same_address $work/selftest_same_address.log)" = 0 ]; then
+    echo "selftest: a same-address access was not caught"
+    status=1
+  else
+    echo "selftest: same-address access caught"
+  fi
 fi
 
 if [ $status = 0 ]; then
