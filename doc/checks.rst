@@ -290,3 +290,50 @@ sets for the placed design.
 
 The figure counts area only. Local density, routing congestion and the room
 left in the channels are not judged here.
+
+
+sky130 comparison
+=================
+
+``scripts/compare_sky130.sh`` is not one of the four above: it judges the
+sky130 reference netlist, delivered beside the IHP block. It
+builds the testbench in Verilator twice, once on the sky130 netlist that
+``make sky130`` writes to ``build/sky130/skc.v`` (cells from the kit's
+functional models, the flops and latches with nonblocking updates, the kit's
+SRAM models) and once on the IHP side: the netlist given as its argument,
+or with ``--ihp-rtl`` the RTL that ``design.json`` lists. Each side runs the
+workload at its own core clock period with ``+trace``, and the two lists of
+output beats, counted in core cycles, must be equal line for line over the
+48 rows of 512 beats. With ``--all-tests`` every other bench run must also
+pass on the sky130 netlist. It also counts, over all its sky130 runs, the
+kit SRAM model's warnings of a read of an address that port 0 writes in the
+same cycle. The macro leaves such a read undefined, and the row store delays
+its writes by one cycle so that none occurs; a read whose data no valid beat
+uses would not show at the outputs, so the count is judged on its own. It
+prints ``COMPARE PASS`` and exits 0 only when both workload runs and every
+other run print ``BENCH PASS``, the traces are equal and the count is 0.
+
+With ``--selftest`` it compares the IHP trace with a copy in which one beat
+is changed and with a copy cut one beat short, counts the accesses in a copy
+of the workload log with one such warning added, and fails unless all three
+are caught.
+
+It runs twice:
+
+- ``make ci``: ``make sky130``, then ``--ihp-rtl --all-tests --selftest``.
+  It puts the sky130 wrappers (``rtl/sky130/``) and the sky130 synthesis
+  through the bench without the IHP flow. Fault run f1 removed the line that
+  gives output row 1 its bank in ``rtl/sky130/skc_row_store.sv``: the sky130
+  workload run failed with 10 mismatches, every other run failed as well,
+  and the comparison failed (``runs/f1_sky130_fault.txt``). Probe f2 put
+  eight one-line faults into the five sky130 wrappers: seven failed the
+  step as it was, and the eighth, a bank read enable without ``rd_en``,
+  changed no output and fails only on the access count
+  (``runs/f2_sky130_probe.txt``).
+- ``make signoff``: ``--all-tests --selftest`` against the final IHP netlist,
+  the comparison of the two netlists that the requirements ask for.
+
+Both sides start from the same random state of the flops and memories that
+reset does not set (``+verilator+rand+reset+2``, seed 1). The comparison
+does not cover sky130 timing beyond ``make sky130``'s own report at 105 MHz,
+which has no wires.

@@ -125,6 +125,7 @@ release 1.0.1 (I11) was reviewed in the same way while its build ran. That
 review found no physical fault in it. It found the plan's figures for the
 shares of the channel width up to 1 um off the script's and its placement
 diagram out of date, and the plan's text was corrected.
+Row I12 is a fault in the sky130 wrappers that passed every CI step.
 
 .. list-table:: Findings on the implementation
    :header-rows: 1
@@ -190,3 +191,8 @@ diagram out of date, and the plan's text was corrected.
      - Medium
      - None taken yet. Moving the spectral island 252 um west put 56.9% and 64.9% of the spectral filters in front of their pins (trial t10), but its build r14 failed the ECO stage on clock trunk nets that each round's partial route left open, so 8394bc2 took the floorplan back. With the ECO's open-route change (5b8caca), r16, the move on release 1.0.2's RTL, passed sign-off (+0.3346 ns setup) with 54.3% and 63.2% of the spectral filters in front of their pins; release 1.0.2 keeps the old floorplan. Unit seeds for global placement (t6, t7) and other spatial bank arrangements (t8, t9) were not taken either. The lane 0 spatial filter stays south of its north-facing bank, since the register file and both evaluators fill the rows north of the spatial island. The item stays open.
      - Trials t6 to t10 and runs r14 and r16 in ``runs/runs.rst``
+   * - I12
+     - Removing the line that gives output row 1 its bank in the sky130 row store (``rd_bank[1]`` in ``rtl/sky130/skc_row_store.sv``) passed CI: the sky130 netlist then gives wrong rows, but CI ran the bench on the IHP RTL only, and the sky130 netlist met the bench and the comparison only in ``make signoff``, after the whole IHP flow.
+     - Medium
+     - ``make ci`` synthesizes the sky130 reference (``make sky130``) and runs ``scripts/compare_sky130.sh --ihp-rtl --all-tests --selftest``: every bench run on the sky130 netlist, and the workload's output beats against the IHP RTL's. No RTL was changed.
+     - ``make ci``; fault run f1 (``runs/f1_sky130_fault.txt``: all eleven runs fail on the sky130 netlist, 10 mismatches in the workload, and the comparison fails); probe f2 (``runs/f2_sky130_probe.txt``: seven of eight one-line faults in the sky130 wrappers fail the step; the eighth, a bank read enable without ``rd_en``, changes no output and fails on the comparison's count of same-address SRAM accesses, added for it)

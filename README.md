@@ -97,7 +97,9 @@ Closed:
   reference model and generated cases.
 - RTL at R = 8, frozen, and the testbench: eleven runs pass on the RTL and
   the netlists; coverage 99.5% of lines and 99.4% of branches; mutants 29 of
-  30 caught.
+  30 caught. CI also runs the eleven on the sky130 reference netlist and
+  compares its workload output with the IHP RTL's (review row I12; fault
+  run f1 and probe f2 in `runs/runs.rst`, The sky130 reference in CI).
 - Constraints by mode and the IHP flow from synthesis to GDS as `make`
   stages, every estimate from placement on at sign-off's corner capacitance,
   a post-route ECO stage, and a buffer at every SRAM input that logic drives.
@@ -241,7 +243,7 @@ content of its inputs changes.
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: `make ci` |
-| `make ci` | `signoff run signoff/skc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its self-test |
+| `make ci` | `signoff run signoff/skc.toml --only lock,design,bench,coverage,mutants`; the sky130 reference netlist (`make sky130`) through every bench run, its workload output compared beat for beat with the IHP RTL's (`scripts/compare_sky130.sh --ihp-rtl --all-tests --selftest`); the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its self-test |
 | `make place`, `make route`, `make eco`, `make final` | The IHP flow to placement, to the routed database, to the ECO's repaired and re-routed database, or to the final database and GDS in `build/skc/` |
 | `make handoff` | The hand-off views in `build/handoff/`, each read back |
 | `make picture RUN=name` | The layout and clock tree pictures in `runs/` |
