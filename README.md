@@ -65,6 +65,7 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | Utilization (release 1.0.2) | own check: 52% to 57% at the floorplan with scan flops | 56.83% at the floorplan, 61.13% routed | r15, `scripts/utilization.tcl` | 8935628 (r15; v1.0.2 has the same flow inputs) |
 | IR drop and power (release 1.0.2) | at most 3% per rail; none set | 0.1415% (1.70 mV); 34.9 mW on the 48-row workload | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
 | sky130 output and timing (release 1.0.2) | equal on the workload; 105 MHz | COMPARE PASS, 25,088 of 25,088 beats equal, all eleven bench runs pass on the sky130 netlist; +1.573 ns setup slack without wires (an estimate) | r15, `scripts/compare_sky130.sh`, `make sky130` | 8935628 (r15; v1.0.2 has the same flow inputs) |
+| sky130 netlist against the IHP RTL, in CI (RTL of release 1.0.2) | passes the testbench; equal on the workload; 105 MHz | COMPARE PASS: 25,088 of 25,088 beats equal, eleven of eleven bench runs pass on the sky130 netlist, 0 same-address SRAM accesses in 11 runs; +1.573 ns setup slack without wires | ci1 (`runs/ci1_sky130.txt`), `make ci` | 384ba8a |
 | Throughput and latency (release 1.0.2) | at most 520 cycles a row; at most 24 cycles | 512; 18 | bench `+test=workload`, r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
 | Standard cells and outline (release 1.0.2) | about 31,000 (ceiling 62,000); die at most 2,571,430 um2 | 40,400 logic cells by sign-off's count, 51,362 placed; die 2,571,429 um2 | r15 sign-off | 8935628 (r15; v1.0.2 has the same flow inputs) |
 | Global route overflow (release 1.0.2) | none | 0 on every layer | r15 | 8935628 (r15; v1.0.2 has the same flow inputs) |
@@ -80,7 +81,7 @@ coloured by unit ([runs/skc_units.png](runs/skc_units.png)); all three are run r
 | sky130 output against IHP | equal on the 48-row workload | 25,088 of 25,088 beats equal, cycle for cycle; all eleven bench runs pass on the sky130 netlist | r7 final netlist, `scripts/compare_sky130.sh` | 82b034d (v1.0) |
 | sky130 reference timing | 105 MHz (9.52 ns) | +1.527 ns setup slack at the slow corner without wires (an estimate: the sky130 SRAMs have typical Liberty only) | `make sky130` in r7 | 82b034d (v1.0) |
 
-The rows marked release 1.0.2 come from run r15 (`runs/r15_signoff.txt`), with r17 and r18 where named, and the release 1.0.1 figures named in them from r13, r11 and r12 (`runs/r13_signoff.txt`, `runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
+The CI row comes from ci1, `.ci/run` in a fresh clone of 384ba8a. The rows marked release 1.0.2 come from run r15 (`runs/r15_signoff.txt`), with r17 and r18 where named, and the release 1.0.1 figures named in them from r13, r11 and r12 (`runs/r13_signoff.txt`, `runs/r11_signoff.txt`, `runs/r12_signoff.txt`); every other figure comes from run r7, on 2026-12-23 from 15:39 to 19:48 UTC at 8
 threads: a clean clone with an empty build folder, where `make final` on
 433da14 built the flow stages, and `make signoff SIGNOFF_CORES=8` on
 82b034d, which changes no input of a flow stage, found them unchanged and ran
