@@ -185,6 +185,11 @@ Open or known. There is no `signoff/pending` file, so no pending row: r11, r12, 
 - Mutant 10 (bit 2 of the frame drain count's decrement inverted) survives
   every test. It is equivalent: from its load value the mutant count reaches
   1 in the same cycle as the correct one and never again before a reload.
+- The sky130 wrappers (`rtl/sky130/`) have no mutant run: sign-off's
+  mutants group draws from the IHP RTL in `design.json` only. CI runs the
+  sky130 netlist through the bench and the comparison, and eight one-line
+  faults tried there (probe f2) all fail it now, but other faults in those
+  files are not known to.
 - The SRAM fast Liberty is characterized at -55 C against the -40 C corner,
   so fast-corner figures at SRAM pins are estimates.
 - The decks did not check density; fill is left to the chip.
